@@ -1,0 +1,246 @@
+Kalispell-ZDEC specification
+============================
+
+Kalispell-ZDEC is a ZFP fixed-accuracy decompression engine for
+three-dimensional double-precision data, built in ASAP7 at 1.05 GHz. A shared
+top receives compressed chunks on a 512-bit AXI4-Stream, cuts each 4x4x4
+block's bit range out of the payload, and hands the blocks round-robin to
+``LANES`` decoder lanes over credit-based 64-bit links. Each lane decodes one
+block at a time and returns 64 doubles, which the top merges onto a 512-bit
+AXI4-Stream. The ports, the chunk format and the registers are specified in
+the interface document (Kalispell-ZDEC interface). This document covers the
+structure behind them.
+
+The design has two levels. ``zdec_lane`` is hardened once and placed
+``LANES`` times; ``zdec`` holds the shared logic and the lanes.
+
+Units and pipeline
+------------------
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - input slice
+     - registers every ``s_axis_*`` port at the west edge
+   * - chunk parser
+     - checks the header, reads the index into a 64-entry offset table and
+       checks it before any block of the chunk is dispatched, tracks the
+       chunk's end
+   * - block cutter
+     - a 576-to-64-bit funnel shifter that realigns each block's bit range
+       to bit 0, and sends the block's header word, its payload words and its
+       trailer word to one lane
+   * - link senders
+     - one credit counter for each lane; a block is sent only when its lane
+       holds credits for all its words, so the cutter never stops inside a
+       block
+   * - output assemblers
+     - one for each lane, collecting eight doubles into a 512-bit beat, two
+       beats deep
+   * - output merge
+     - round-robin over the assemblers with a full beat, then the output
+       slice
+   * - APB registers
+     - ``CONTROL``, ``MINEXP``, ``STATUS`` and the counter reads, in the
+       ``pclk`` domain
+   * - crossings
+     - request and acknowledge handshakes for the settings (``pclk`` to
+       ``clk``) and the counter snapshot (``clk`` to ``pclk``), and the reset
+       synchronizers
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - link receiver and staging
+     - writes link words into a ``sram2p_128x64`` used as a 128-word FIFO,
+       and returns one credit for each word read
+   * - bit window
+     - 192 bits, refilled 64 bits a cycle from the staging memory
+   * - exponent decode
+     - the first bit, the 11-bit exponent, and ``kmin`` from the block's own
+       ``minexp``
+   * - group-test decoder
+     - one group-test step a cycle; the step that ends a plane also takes the
+       next plane's verbatim bits
+   * - deposit array
+     - 64 coefficients of 64 bits in flip-flops, written a plane at a time
+       with one clock gate per plane column, read four coefficients a cycle
+   * - convert and reorder
+     - negabinary to two's complement, and ZFP's sequency order to the
+       spatial place, four coefficients a cycle
+   * - tile banks
+     - four ``sram2p_64x64``, holding four blocks, skewed so that every row of
+       four values along x, y or z has one value in each bank
+   * - inverse lift
+     - one 4-point lift a cycle, pipelined, along z, then y, then x
+   * - restore
+     - 64-bit integer to IEEE double with the block scale, one value a cycle
+   * - output link
+     - one double a cycle with the block's index and error flag
+
+Lane link
+---------
+
+Each lane has two links to the top, both registered at both ends. Port names
+on the lane are ``in_*`` for signals from the top and ``out_*`` for signals to
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - lane port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - the top's synchronized core reset, registered again in the lane
+   * - ``in_valid``
+     - in
+     - 1
+     - block word valid
+   * - ``in_last``
+     - in
+     - 1
+     - set on a block's trailer word
+   * - ``in_data``
+     - in
+     - 64
+     - block word
+   * - ``out_credit``
+     - out
+     - 1
+     - one staging word freed
+   * - ``out_valid``
+     - out
+     - 1
+     - output double valid
+   * - ``out_last``
+     - out
+     - 1
+     - set on a block's 64th double
+   * - ``out_error``
+     - out
+     - 1
+     - the block's error flag, with every double
+   * - ``out_index``
+     - out
+     - 32
+     - the block's index, with every double
+   * - ``out_data``
+     - out
+     - 64
+     - the double
+   * - ``in_credit``
+     - in
+     - 1
+     - one output beat (eight doubles) freed in the top's assembler
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+
+Block words
+~~~~~~~~~~~
+
+A block is sent as a header word, ``ceil(length / 64)`` payload words and a
+trailer word, with ``in_last`` on the trailer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - word
+     - bits
+     - field
+   * - header
+     - 31:0
+     - block index
+   * - header
+     - 44:32
+     - bit length, 1 to 8,064
+   * - header
+     - 56:45
+     - ``minexp`` of the block's chunk, signed
+   * - header
+     - 63:57
+     - zero
+   * - payload
+     - 63:0
+     - block bits, the first in bit 0 of the first word; bits past the
+       length are zero
+   * - trailer
+     - 0
+     - truncated: the chunk ended inside the block, and the missing bits were
+       sent as zero
+   * - trailer
+     - 63:1
+     - zero
+
+The trailer comes after the payload, so that a block whose chunk ends while it
+is being sent can still be marked. A lane starts a block's output only after
+it has read the block's trailer.
+
+Credits
+~~~~~~~
+
+The top holds one credit counter for each lane's staging memory, 128 after
+reset. A block of ``w`` payload words needs ``w + 2`` credits, and the cutter
+starts it only when its lane has them all; 128 words hold a block of 8,064
+bits with its header and trailer, which is the parser's length limit. The lane
+pulses ``out_credit`` once for each word that it reads from staging.
+
+The lane holds a counter of free output beats in the top's assembler, 2 after
+reset. It sends the first double of each beat only when that counter is not
+zero, and the top pulses ``in_credit`` each time a beat leaves its assembler.
+
+Both sides are reset by the core reset. The lane leaves reset one cycle after
+the top, and the top sends no word for far longer than that after the reset,
+because the core must first fetch its settings.
+
+Inside the lane
+---------------
+
+Deposit readout and tile bank layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Value ``(x, y, z)`` of a block lies in tile bank ``(x + y + z) mod 4`` at word
+``16*slot + y + 4*z``, where ``slot`` (0 to 3) is the block's place among the
+four resident blocks. Each row of four values along x, y or z then has one
+value in every bank.
+
+The deposit array is read in 16 cycles. In readout cycle ``r`` the four
+values of the x-row ``y = r mod 4``, ``z = r / 4`` are read, one for each bank:
+the read port of bank ``b`` takes the coefficient ``c`` whose place under ZFP's
+permutation is ``x + 4y + 16z`` with ``x = (b - y - z) mod 4``. Each read port
+therefore selects among only 16 coefficients. Bits of planes that were not
+decoded for the current block are masked to zero at the read ports, because
+the array has no reset and keeps the previous block's planes.
+
+Lift schedule
+~~~~~~~~~~~~~
+
+A lift reads a row of four values from the four banks and writes the result
+back to the same words. The lift pipeline is deeper than the distance between
+some dependent lifts of consecutive passes, so the scheduler waits at each
+pass boundary until the last write of the pass has landed, and restore starts
+on a block only after its last x-pass write. An assertion in the lane checks
+that no tile-bank read hits a word whose write is still in flight.
