@@ -41,8 +41,9 @@ module zdec_link_credit
 
     assign enough[l] = credits[l] >= need;
 
+    // disabled until the synchronized reset is known, because the state before it is not
     property credit_range;
-      @(posedge clk) disable iff (reset) credits[l] <= 8'(STAGING_WORDS);
+      @(posedge clk) disable iff (reset !== 1'b0) credits[l] <= 8'(STAGING_WORDS);
     endproperty
     assert property (credit_range);
   end

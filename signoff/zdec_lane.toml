@@ -1,0 +1,56 @@
+include = "signoff/zdec_lane.limits.toml"
+design = "designs/zdec_lane.json"
+patience = 2
+
+[files]
+synth = "build/zdec_lane/synth/synth.v"
+def = "build/zdec_lane/final.def"
+gds = "build/zdec_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zdec_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zdec_lane_shift.sdc"]
+
+[[macro]]
+name = "sram2p_128x64"
+lef = "macros/sram2p_128x64.lef"
+lib = { typical = "macros/sram2p_128x64_tt.lib" }
+model = ["macros/sram2p_128x64.sv"]
+
+[[macro]]
+name = "sram2p_64x64"
+lef = "macros/sram2p_64x64.lef"
+lib = { typical = "macros/sram2p_64x64_tt.lib" }
+model = ["macros/sram2p_64x64.sv"]
+
+[sim]
+models = ["tb/models/ICGx2_ASAP7_75t_R.sv"]
+
+# the link is registered at both ends, and the top's floorplan leaves the lane
+# 55% of the period for the link wires and the top's flip-flops
+[[timing.port]]
+name = ["in_*", "out_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.524]
+output_ns = [0.0, 0.524]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the flow after synthesis"
