@@ -40,21 +40,17 @@ set_input_delay {*}$outside_apb -min 0 $apb_inputs
 set_output_delay {*}$outside_apb -max 4500 $apb_outputs
 set_output_delay {*}$outside_apb -min 0 $apb_outputs
 
-# scan ports, idle here; the last chain runs on pclk
+# scan ports carry nothing in functional mode, so they get the whole period and no outside delay
 set scan_core_in {}
 set scan_core_out {}
 for {set chain 0} {$chain < 35} {incr chain} {
   lappend scan_core_in "scan_in\[$chain\]"
   lappend scan_core_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$outside -max 360 [get_ports $scan_core_in]
-set_input_delay {*}$outside -min 0 [get_ports $scan_core_in]
-set_output_delay {*}$outside -max 380 [get_ports $scan_core_out]
-set_output_delay {*}$outside -min 0 [get_ports $scan_core_out]
-set_input_delay {*}$outside_apb -max 4500 [get_ports {scan_in[35]}]
-set_input_delay {*}$outside_apb -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$outside_apb -max 4500 [get_ports {scan_out[35]}]
-set_output_delay {*}$outside_apb -min 0 [get_ports {scan_out[35]}]
+set_input_delay {*}$outside 0 [get_ports $scan_core_in]
+set_output_delay {*}$outside 0 [get_ports $scan_core_out]
+set_input_delay {*}$outside_apb 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$outside_apb 0 [get_ports {scan_out[35]}]
 
 # resets, asynchronous into their synchronizers
 set_input_delay {*}$outside 0 [get_ports rst_n]

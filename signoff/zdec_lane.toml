@@ -31,9 +31,10 @@ model = ["macros/sram2p_64x64.sv"]
 models = ["tb/models/ICGx2_ASAP7_75t_R.sv"]
 
 # the link is registered at both ends, and the top's floorplan leaves the lane
-# 55% of the period for the link wires and the top's flip-flops
+# 55% of the period for the link wires and the top's flip-flops; the scan
+# ports are wired like the link
 [[timing.port]]
-name = ["in_*", "out_*", "rst_n"]
+name = ["in_*", "out_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.524]
 output_ns = [0.0, 0.524]

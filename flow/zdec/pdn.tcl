@@ -1,0 +1,57 @@
+source flow/common/setup.tcl
+source flow/common/pins.tcl
+flow_begin zdec
+load_stage floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# rails, M5 straps beside the lanes, M6 and M7 over the whole die, M7 as supply pins
+define_pdn_grid -name core -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+lassign $rail_strap layer width spacing pitch offset
+add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $m6_strap width spacing pitch offset
+add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $m7_strap width spacing pitch offset
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# default via arrays between M6 and M7 break the cut spacing rule
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch
+
+# lanes join on their M5 straps
+define_pdn_grid -name lanes -macro -cells {zdec_lane} -halo [list $lane_halo $lane_halo $lane_halo $lane_halo]
+add_pdn_connect -grid lanes -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# pins between the lane rows on the west edge and under the merge column, placed after
+# the grid so that they keep clear of its straps
+lassign $notch nx1 ny1 nx2 ny2
+set spine_from 0.0
+set spine_to $die_height
+foreach inst [instances_of zdec_lane] {
+  set x [microns [[$inst getBBox] xMin]]
+  set orientation [$inst getOrient]
+  lassign [list [microns [[$inst getBBox] yMin]] [microns [[$inst getBBox] yMax]]] y1 y2
+  if {$x < $nx1 && $orientation eq "R0"} {
+    set spine_from [expr {max($spine_from, $y2)}]
+  }
+  if {$x < $nx1 && $orientation eq "MX"} {
+    set spine_to [expr {min($spine_to, $y1)}]
+  }
+}
+puts [format "spine %.2f to %.2f um" $spine_from $spine_to]
+lassign $merge_column mx1 mx2
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[format %.2f $spine_from]-[format %.2f $spine_to]
+set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$mx1-$mx2
+place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers -min_distance 1 -min_distance_in_tracks
+save_stage pdn
