@@ -508,6 +508,13 @@ def malformed():
     case.beats([(case.random_beat(), 0, 0), (case.random_beat(), 1, 0)])
     good()
 
+    # enough one-beat rejected chunks to carry HEADER_ERRORS past 512
+    for number in range(520):
+        magic = model.MAGIC ^ (1 << number % 16)
+        case.beats([(model.header_beat(1 + number % 64, number, 4096, magic),
+                     1, 1)])
+    good()
+
     # block index wrapping past 2^32
     case.index = 0xFFFFFFFA
     case.chunk(normal(12), junk=True)
