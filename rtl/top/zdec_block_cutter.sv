@@ -1,4 +1,6 @@
-module zdec_block_cutter #(
+module zdec_block_cutter
+  import zdec_pkg::*;
+#(
   parameter int LANES = 8
 ) (
   input  logic                   clk,
@@ -33,9 +35,10 @@ module zdec_block_cutter #(
   logic [11:0] block_minexp;
   logic        chunk_done;
 
-  // block descriptors, one ahead of the engine
+  // block descriptors, up to two ahead of the engine
   logic [6:0]  gen_block;
   logic [18:0] gen_start;
+  logic [13:0] gen_start_less;
   logic [31:0] gen_index;
   logic        gen_done;
   logic        gen_final;
@@ -52,11 +55,20 @@ module zdec_block_cutter #(
   logic        desc_last;
   logic        issued_all;
 
+  // a spare slot keeps the late issue off the table shift, because the generator then runs on registers alone
+  logic        spare_valid;
+  logic [18:0] spare_start;
+  logic [12:0] spare_length;
+  logic [7:0]  spare_need;
+  logic [31:0] spare_index;
+  logic        spare_last;
+
   assign gen_done = gen_block == block_count;
-  assign gen_final = gen_block == block_count - 7'd1;
   assign gen_end = gen_final ? payload_bits : table_head;
   assign gen_length = gen_end - gen_start;
-  assign gen_need = 8'(({1'b0, gen_length[12:0]} + 14'd191) >> 6);
+  // the need subtracts a start already lowered by 191, to keep the add off this path
+  // this equals the rounded length only because the parser passes no block longer than 8064 bits
+  assign gen_need = 8'((gen_end[13:0] - gen_start_less) >> 6);
 
   // engine and beat window
   logic             active;
@@ -111,7 +123,7 @@ module zdec_block_cutter #(
   assign issue = desc_valid && (!active || finishing) && start_ready && |(next_lane & credit_enough);
   assign skip = desc_valid && !active && ended && !start_ready;
   assign chunk_done = chunk_active && ((issued_all && !active) || skip);
-  assign gen_load = chunk_active && !gen_done && (!desc_valid || issue);
+  assign gen_load = chunk_active && !gen_done && !spare_valid && !chunk_done;
 
   assign cutter_idle = !chunk_active;
   assign cutter_room = chunk_active && !ended && !nxt_valid;
@@ -125,6 +137,7 @@ module zdec_block_cutter #(
       chunk_active <= 1'b0;
       gen_block <= '0;
       desc_valid <= 1'b0;
+      spare_valid <= 1'b0;
       issued_all <= 1'b0;
       active <= 1'b0;
       cur_valid <= 1'b0;
@@ -138,15 +151,18 @@ module zdec_block_cutter #(
         chunk_active <= 1'b1;
         gen_block <= '0;
         desc_valid <= 1'b0;
+        spare_valid <= 1'b0;
         issued_all <= 1'b0;
       end else if (chunk_done) begin
         chunk_active <= 1'b0;
         desc_valid <= 1'b0;
+        spare_valid <= 1'b0;
       end else begin
         if (gen_load) begin
           gen_block <= gen_block + 7'd1;
         end
-        desc_valid <= gen_load || (desc_valid && !issue);
+        desc_valid <= spare_valid || gen_load || (desc_valid && !issue);
+        spare_valid <= desc_valid && !issue && (spare_valid || gen_load);
         issued_all <= issued_all || (issue && desc_last);
       end
 
@@ -179,12 +195,16 @@ module zdec_block_cutter #(
       payload_bits <= chunk_payload_bits;
       block_minexp <= chunk_minexp;
       gen_start <= '0;
+      gen_start_less <= -14'd191;
       gen_index <= chunk_first_index;
+      gen_final <= chunk_count == 7'd1;
       position <= '0;
     end else begin
       if (gen_load) begin
         gen_start <= gen_end;
+        gen_start_less <= gen_end[13:0] - 14'd191;
         gen_index <= gen_index + 32'd1;
+        gen_final <= gen_block + 7'd2 == block_count;
       end
       if (go) begin
         position <= position_next;
@@ -192,11 +212,19 @@ module zdec_block_cutter #(
     end
 
     if (gen_load) begin
-      desc_start <= gen_start;
-      desc_length <= gen_length[12:0];
-      desc_need <= gen_need;
-      desc_index <= gen_index;
-      desc_last <= gen_final;
+      spare_start <= gen_start;
+      spare_length <= gen_length[12:0];
+      spare_need <= gen_need;
+      spare_index <= gen_index;
+      spare_last <= gen_final;
+    end
+
+    if (issue || !desc_valid) begin
+      desc_start <= spare_valid ? spare_start : gen_start;
+      desc_length <= spare_valid ? spare_length : gen_length[12:0];
+      desc_need <= spare_valid ? spare_need : gen_need;
+      desc_index <= spare_valid ? spare_index : gen_index;
+      desc_last <= spare_valid ? spare_last : gen_final;
     end
 
     if (issue) begin
@@ -339,6 +367,11 @@ module zdec_block_cutter #(
     @(posedge clk) disable iff (reset) issue |-> (active ? position_next : position) == desc_start;
   endproperty
   assert property (contiguous);
+
+  property length_bound;
+    @(posedge clk) disable iff (reset) gen_load |-> gen_length <= 19'(MAX_BLOCK_BITS);
+  endproperty
+  assert property (length_bound);
 
   property done_after_end;
     @(posedge clk) disable iff (reset) chunk_done |-> ended;

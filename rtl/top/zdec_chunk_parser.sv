@@ -67,12 +67,17 @@ module zdec_chunk_parser
                     && header_payload_bits != '0
                     && header_payload_bits <= 32'(MAX_PAYLOAD_BITS);
 
-  // index checks, stage one: per entry against its neighbour
+  // index checks, stage one: each entry less its neighbour
+  // only the low 13 bits are subtracted, because a step that fits leaves the upper bits equal,
+  // or one higher where the low part borrowed, and that test needs no carry chain
   logic [31:0] previous_offset;
-  logic [15:0] order_bad;
-  logic [15:0] order_bad_q;
+  logic [15:0] step_fits;
+  logic [15:0] step_fits_q;
+  logic [12:0] step_low_q [16];
+  logic [13:0] step_low [16];
   logic [31:0] tail_offset;
-  logic [31:0] tail_offset_q;
+  logic [18:0] tail_offset_q;
+  logic        tail_high_q;
   logic        first_bad_q;
   logic        check_valid_q;
   logic        check_last_q;
@@ -81,10 +86,21 @@ module zdec_chunk_parser
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       logic [31:0] lower;
-      logic [32:0] step;
+      logic [18:0] upper;
+      logic [18:0] upper_lower;
+      logic [18:0] upper_change;
+      logic        upper_same;
+      logic        upper_next;
       lower = (j == 0) ? previous_offset : beat_data[32*j-32 +: 32];
-      step = {1'b0, beat_data[32*j +: 32]} - {1'b0, lower};
-      order_bad[j] = step[32] || step[31:0] == '0 || step[31:0] > 32'(MAX_BLOCK_BITS);
+      upper = beat_data[32*j+13 +: 19];
+      upper_lower = lower[31:13];
+      step_low[j] = {1'b0, beat_data[32*j +: 13]} - {1'b0, lower[12:0]};
+      upper_change = upper ^ upper_lower;
+      upper_same = upper_change == '0;
+      upper_next = upper_change != '0
+                && ((upper_change >> 1) & ~upper_change) == '0
+                && (upper & upper_change) == (upper_change ^ (upper_change >> 1));
+      step_fits[j] = step_low[j][13] ? upper_next : upper_same;
     end
   end
 
@@ -104,32 +120,43 @@ module zdec_chunk_parser
     if (take) begin
       previous_offset <= beat_data[511:480];
     end
-    order_bad_q <= order_bad;
-    tail_offset_q <= tail_offset;
+    for (int j = 0; j < 16; j++) begin
+      step_low_q[j] <= step_low[j][12:0];
+    end
+    step_fits_q <= step_fits;
+    tail_offset_q <= tail_offset[18:0];
+    tail_high_q <= tail_offset[31:19] != '0;
     first_bad_q <= beat_data[31:0] != '0;
     check_last_q <= index_left == 3'd1;
     check_beat_q <= index_beat;
   end
 
-  // index checks, stage two: mask by the block count and gather
+  // index checks, stage two: bound the steps, mask by the block count and gather
   logic        check_bad;
   logic        check_done;
   logic        beat_bad;
-  logic [32:0] tail_room;
+  logic [15:0] order_bad;
+  logic [19:0] tail_room;
 
-  assign tail_room = {14'd0, chunk_payload_bits} - {1'b0, tail_offset_q};
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      order_bad[j] = !step_fits_q[j] || step_low_q[j] == '0 || step_low_q[j] > 13'(MAX_BLOCK_BITS);
+    end
+  end
+
+  assign tail_room = {1'b0, chunk_payload_bits} - {1'b0, tail_offset_q};
 
   always_comb begin
     beat_bad = check_beat_q == 2'd0 && first_bad_q;
     for (int j = 0; j < 16; j++) begin
       logic [6:0] entry;
       entry = {1'b0, check_beat_q, 4'(j)};
-      if (entry != '0 && entry < chunk_count && order_bad_q[j]) begin
+      if (entry != '0 && entry < chunk_count && order_bad[j]) begin
         beat_bad = 1'b1;
       end
     end
     if (check_beat_q == last_entry[5:4]) begin
-      if (tail_room[32] || tail_room[31:0] == '0 || tail_room[31:0] > 32'(MAX_BLOCK_BITS)) begin
+      if (tail_high_q || tail_room[19] || tail_room[18:0] == '0 || tail_room[18:0] > 19'(MAX_BLOCK_BITS)) begin
         beat_bad = 1'b1;
       end
     end
