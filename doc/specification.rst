@@ -244,3 +244,97 @@ some dependent lifts of consecutive passes, so the scheduler waits at each
 pass boundary until the last write of the pass has landed, and restore starts
 on a block only after its last x-pass write. An assertion in the lane checks
 that no tile-bank read hits a word whose write is still in flight.
+
+Errors and counters
+-------------------
+
+Errors are found in three places. The parser finds header and index errors
+and the ends of chunks, the cutter marks a block whose chunk ended inside it,
+and the lane finds a block whose bit length does not match its decode. Every
+error is counted once, in the counters of the interface document, and no error
+stops the engine: a bad chunk is dropped up to its end, and a bad block is
+still output, with its flag set, so that each lane's block order is kept.
+
+Resets
+------
+
+Both resets pass through two plain flip-flops in their own domain, so that
+assertion and release both reach the synchronous resets at a clock edge. The
+lanes register the top's synchronized core reset once more, so a lane leaves
+reset one cycle after the top. Datapath arrays (the deposit array, the tile
+banks, pipeline data) have no reset. Each crossing's handshake is built so
+that either side's reset leaves it in a state that the other side can finish
+from: while the core is in reset its side of both handshakes acknowledges
+whatever the APB side requests, without loading or changing anything, and the
+registers that carry data across (the settings word and the counter snapshot)
+have no reset and change only while their handshake is idle.
+
+The minimum lengths in the interface document follow from this. The core
+reset needs two synchronizer cycles, the lanes' reset register and one cycle
+of reset at every flip-flop (4 cycles), doubled for margin. The APB reset needs
+its two synchronizer cycles and one cycle of reset. Neither reset needs to
+outlast a handshake.
+
+Clocking
+--------
+
+``clk`` clocks the whole data path, top and lanes alike. ``pclk`` clocks only
+the APB registers and the APB side of the two handshakes, and is asynchronous
+to ``clk``. In scan shift mode both clocks run at 10 ns with ``scan_en`` at 1.
+The deposit array's 64 plane columns each have a clock gate, whose test enable
+is ``scan_en``. The SRAMs' clock pins are on the register tree.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - quantity
+     - derivation
+     - value
+   * - period
+     - 1 / 1.05 GHz
+     - 952 ps
+   * - register-to-register logic
+     - (952 - 30 uncertainty - 32 setup - 10 clock derate) / 1.05 - 91
+       clock-to-output of a scan flip-flop
+     - about 750 ps
+   * - after a tile-bank read
+     - 750 - 218 ps read, less 10% for a typical-only view
+     - about 600 ps
+   * - input stream path
+     - 952 - 360 input delay - 30 - setup and derate
+     - about 510 ps to a flip-flop at the west edge
+   * - output stream path
+     - 952 - 380 output delay - 30 - derate, clock-to-output included
+     - about 520 ps from the hub's flip-flops
+   * - lane link
+     - registered at both ends, 55% of the period outside the lane
+     - 524 ps in and out at the lane's ports
+   * - lane staging
+     - 128 words of 64 bits, less a header and a trailer word
+     - blocks up to 8,064 bits, against about 4,300 bits for the largest
+       block of doubles
+   * - lane block time
+     - about 20 planes, 60 significance steps, 16 readout cycles and the
+       header and refill cycles; the back end needs 48 lift and 64 restore
+       cycles of the tile banks' read ports, plus pass-boundary waits
+     - about 120 to 130 of 160 cycles
+   * - cutter load
+     - about 12 payload words, one header and one trailer word a block, one
+       block every 160 / 8 = 20 cycles
+     - about 70% of one word a cycle
+   * - throughput
+     - 8 lanes x 64 values / 160 cycles at 1.05 GHz
+     - 3.2 doubles a cycle, 26.9 GB/s
+   * - IR drop
+     - top, from its M7 supply pins, 1.5%; lane, from its M5 pins, 0.5%
+     - 2.0% a rail
+   * - partition utilization
+     - (cells + macros) / lane core
+     - 60%
+
+Figures that rest on the two-port SRAM views (their area, read time and
+power) are estimates, because the views are abstract and typical-only.

@@ -1,0 +1,45 @@
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+LEVELS := zdec_lane zdec
+
+.PHONY: all ci cases check-cases model-check bench early floorplan-check mutants clean
+
+all: ci
+
+include tools/tools.mk
+include flow/Makefile.flow
+
+# test inputs
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+check-cases:
+	$(PYTHON) tests/gen_cases.py --out build/cases
+	diff -r -q tests/cases build/cases
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/check_zfp.py
+
+# sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) run signoff/zdec_lane.toml --only lock,design,bench --out build/signoff/zdec_lane.bench
+	$(SIGNOFF) run signoff/zdec.toml --only lock,design,bench --out build/signoff/zdec.bench
+
+mutants:
+	$(SIGNOFF) run signoff/zdec_lane.toml --only mutants --out build/signoff/zdec_lane.mutants
+	$(SIGNOFF) run signoff/zdec.toml --only mutants --out build/signoff/zdec.mutants
+
+# constraints and taps on each placed level
+early: build/zdec_lane/placed.def build/zdec/placed.def
+	$(SIGNOFF) run signoff/zdec_lane.toml --early build/zdec_lane/placed.def
+	$(SIGNOFF) run signoff/zdec.toml --early build/zdec/placed.def
+
+floorplan-check: build/zdec_lane/placed.def build/zdec/placed.def
+	$(PYTHON) scripts/check_floorplan.py zdec_lane
+	$(PYTHON) scripts/check_floorplan.py zdec
+
+ci: check-cases model-check bench early floorplan-check
+
+clean:
+	rm -rf build/*
