@@ -224,7 +224,12 @@ End of a chunk
   discarded, and a source that was reset too starts with a marked header beat
   that is taken at once.
 
-Every discarded beat is counted in ``BEATS_DISCARDED``.
+Every discarded beat is counted in ``BEATS_DISCARDED``. The beats that show
+an error are not: after a header error in the header's own fields the count
+starts with the beat after the header, and after an index error with the beat
+after the last index beat. A chunk counts in ``CHUNKS`` once its whole index
+has passed the checks, so a chunk truncated on its header or index beats
+counts only in ``TRUNCATED``.
 
 Tolerance
 ~~~~~~~~~

@@ -38,3 +38,37 @@ The other 21 failing endpoints are RTL depth, already seen at synthesis: the
 chunk parser's index order checks (a 33-bit subtract and a compare with 8,064
 from the input slice's beat register, -91 ps) and the cutter's ``desc_need``.
 Both are pipelined in the next run.
+
+After both fixes the top was placed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top endpoint
+     - before (ps)
+     - after the scan-port fix (ps)
+     - after the RTL fix (ps)
+   * - worst (``scan_out[31]``)
+     - -177.4
+     - +79.5 (unchanged by the RTL)
+     - +79.5
+   * - ``order_bad_q``, then ``step_fits_q``
+     - -91
+     - +53.4
+     - +88.0
+   * - ``desc_need``
+     - failing
+     - +105.8
+     - +159.1
+   * - TNS
+     - -2,310.8
+     - 0
+     - 0
+
+The parser now subtracts only the low 13 bits of each offset and compares the
+upper bits for equality, with no extra cycle, and the cutter loads its
+descriptor from registers through a spare slot. The worst top endpoint is now
+``scan_out[31]``: lane 7's scan output reaches the west edge through 17
+buffers (646 ps), a placement matter. The hold slack after placement, with
+ideal clocks, is +3.7 ps in the lane and +24.7 ps at the top. Clock trees,
+routing and both corners were not run.

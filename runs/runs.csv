@@ -1,5 +1,6 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 first_synthesis,zdec_lane,synthesis,2 (estimate),not reported,not run,not run,not run,5395.7,0e1624a
 first_synthesis,zdec,synthesis,-3 (estimate),not reported,not run,not run,not run,8486.9,56f943b
-first_placement,zdec_lane,detail_place,59.8,0,not run,not run,not run,4486.7,023e2c3
+first_placement,zdec_lane,detail_place,59.8,0,3.7 (ideal clock),not run,not run,4486.7,023e2c3
 first_placement,zdec,detail_place,-177.4,-2310.8,not run,not run,not run,11329.0,023e2c3
+second_placement,zdec,detail_place,79.5,0,24.7 (ideal clock),not run,not run,11613.2,bd66de5
