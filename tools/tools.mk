@@ -49,3 +49,20 @@ build/zdec_lane/synth/synth.v: build/zdec_lane/synth/inputs.sha256
 build/zdec/synth/synth.v: build/zdec/synth/inputs.sha256
 	@rm -f $@
 	$(GATESYN) $(SYNTH_SCRIPT) $(TOP_SYNTH_ARGS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# the bench's runs in the four-state simulator, where the RTL's concurrent assertions are checked too
+POPPY ?= poppy
+BENCH_DESIGN := designs/zdec.json
+
+.PHONY: bench-four-state
+bench-four-state:
+	@mkdir -p build/poppy
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN) > build/poppy/runs.txt
+	@while read -r arguments; do \
+	  log=build/poppy/$$(echo "$$arguments" | tr -c 'a-z0-9\n' '_').log; \
+	  $(POPPY) sim -f tb/zdec_tb.f --top zdec_tb --seed 1 --cache build/poppy/cache $$arguments +period_ns=0.952 > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  echo "four-state $$arguments: $${last:-no verdict} (exit $$status)"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then tail -n 20 $$log; exit 1; fi; \
+	done < build/poppy/runs.txt
