@@ -31,7 +31,7 @@ mutants:
 	$(SIGNOFF) run signoff/zdec.toml --only mutants --out build/signoff/zdec.mutants
 
 # constraints and taps on each placed level
-early: build/zdec_lane/placed.def build/zdec/placed.def
+early: build/zdec_lane/placed.def build/zdec/placed.def lane-views
 	$(SIGNOFF) run signoff/zdec_lane.toml --early build/zdec_lane/placed.def
 	$(SIGNOFF) run signoff/zdec.toml --early build/zdec/placed.def
 
@@ -39,7 +39,7 @@ floorplan-check: build/zdec_lane/placed.def build/zdec/placed.def
 	$(PYTHON) scripts/check_floorplan.py zdec_lane
 	$(PYTHON) scripts/check_floorplan.py zdec
 
-ci: check-cases model-check bench early floorplan-check
+ci: check-cases model-check bench bench-four-state mutants early floorplan-check
 
 clean:
 	rm -rf build/*
