@@ -1,0 +1,95 @@
+# Kalispell-ZDEC
+
+Kalispell-ZDEC is a ZFP fixed-accuracy decompression engine for
+three-dimensional double-precision data, in ASAP7 at 1.05 GHz. A shared top
+takes compressed chunks on a 512-bit AXI4-Stream, cuts out each 4x4x4 block's
+bit range and hands the blocks round-robin to eight decoder lanes, which
+return 64 doubles a block onto a 512-bit AXI4-Stream. An APB port on its own
+clock sets the tolerance and reads the counters. Each lane is hardened once
+and placed eight times. The design is not signed off.
+
+![placed top](doc/images/zdec_placed.png)
+
+The specification is in `doc/` (the specification, the interface, and the
+design review), the RTL in `rtl/`, the testbench in `tb/`, the reference model
+in `model/`, the constraints in `constraints/`, the layout scripts in `flow/`,
+the sign-off configuration in `signoff/`, and the run records in `runs/`.
+
+## Targets and results
+
+Figures come from commit bd66de5 (RTL and constraints), from the runs named
+in the last column and recorded in `runs/`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 952 ps at SS with OCV | lane +59.8 ps, top +79.5 ps after placement (ideal clocks) | `runs/first_placement.rst` |
+| throughput | at most 160 cycles a block a lane | 115 cycles a block (bench workload) | sign-off bench check, both levels |
+| lanes | 5 to 8 | 8 | `runs/first_synthesis.rst` |
+| placed cells | about 310,000 | 8 x 27,092 + 83,224 = 299,960 instances, taps included | `runs/first_placement.rst` |
+| partition utilization | 60% | lane 62.2%, top 61.1% | `runs/first_placement.rst` |
+| SLVT share | at most 28% | not measured yet | |
+| IR drop | 2% a rail (top 1.5%, lane 0.5%) | not measured yet | |
+| setup and hold, all modes and corners | no violation | not run (no clock tree or routing yet) | |
+
+## Test command
+
+```
+make ci
+```
+
+It regenerates the test cases and compares them with the committed ones,
+checks the reference model against the ZFP library, runs the sign-off
+command's lock, design, bench and mutation checks on both levels, synthesizes
+and places both levels, runs the sign-off command's early checks on each
+placed level, and holds the placed designs to the floorplan and scan targets
+(`scripts/check_floorplan.py`). `.ci/run` installs the packages it needs and
+calls it.
+
+## Tools
+
+| tool | used for |
+|---|---|
+| `signoff` (installed on the machine) | the project's sign-off; only `SIGNOFF PASS` counts |
+| synthesis, layout, simulation and equivalence tools | see `tools/README.rst` |
+| Verilator, OpenROAD, OpenSTA, KLayout | bench runs inside sign-off, pictures, timing outside the flow |
+| Python 3 with the ZFP library's Python module (Debian's `python3-zfpy`) | the reference model's check |
+
+## Closed and open
+
+Closed:
+
+- Specification, interface and design review (`doc/`).
+- Reference model, bit-exact against the ZFP library on 3,216 blocks.
+- Full RTL at eight lanes, 40 SRAMs.
+- The testbench's twelve runs pass on the RTL, in the sign-off bench check at
+  both levels and in the four-state simulator with the RTL's assertions
+  (`make bench-four-state`). The mutation check passes at both levels.
+- Synthesis and placement of both levels at full size.
+
+Open:
+
+- Clock trees, routing, GDS, hand-off views and the full sign-off run at both
+  levels: not run. Timing so far is after placement with ideal clocks, at SS
+  only.
+- Scan shift simulation, flat timing, SLVT share, channel widths and the
+  summed IR drop: not run.
+- Equivalence of the netlists with the RTL: not run. Coverage is not in CI
+  yet.
+- Two mutants of the lane survive (`rtl/lane/zdec_lane_front.sv` lines 90 and
+  91, the guard on taking the next block's header during the first readout
+  row). A model check of the lane's readout and lift scheduling showed that
+  the guarded case never occurs, and every bench run gave identical outputs
+  on the first mutant. The second holds the next header until the readout
+  ends: every run passes on it, and only the number of blocks that a core
+  reset drops differs. No test catches either yet.
+- The sign-off bench check builds the bench without the RTL's concurrent
+  assertions; they are checked only by `make bench-four-state`.
+- The SRAM views are abstract and typical-only, so every figure that rests on
+  them (macro area, read time, power) is an estimate.
+- The outline is still the plan's first cut (640 x 320 um); it is derived and
+  fixed at RTL freeze. The lane came out 83.7 x 122.85 um at 60%
+  utilization.
+- The top's IR-drop run is to take each lane's power from the lane's own
+  sign-off run, which includes its five SRAMs at 2.5 mW; this is not yet seen
+  in a report.
+- Layout stages restart on input dates; only synthesis compares content.
