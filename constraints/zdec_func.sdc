@@ -40,17 +40,21 @@ set_input_delay {*}$outside_apb -min 0 $apb_inputs
 set_output_delay {*}$outside_apb -max 4500 $apb_outputs
 set_output_delay {*}$outside_apb -min 0 $apb_outputs
 
-# scan ports carry nothing in functional mode, so they get the whole period and no outside delay
+# scan ports carry nothing in functional mode, so the outside keeps only 50 ps of the period
 set scan_core_in {}
 set scan_core_out {}
 for {set chain 0} {$chain < 35} {incr chain} {
   lappend scan_core_in "scan_in\[$chain\]"
   lappend scan_core_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$outside 0 [get_ports $scan_core_in]
-set_output_delay {*}$outside 0 [get_ports $scan_core_out]
-set_input_delay {*}$outside_apb 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$outside_apb 0 [get_ports {scan_out[35]}]
+set_input_delay {*}$outside -max 50 [get_ports $scan_core_in]
+set_input_delay {*}$outside -min 0 [get_ports $scan_core_in]
+set_output_delay {*}$outside -max 50 [get_ports $scan_core_out]
+set_output_delay {*}$outside -min 0 [get_ports $scan_core_out]
+set_input_delay {*}$outside_apb -max 50 [get_ports {scan_in[35]}]
+set_input_delay {*}$outside_apb -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$outside_apb -max 50 [get_ports {scan_out[35]}]
+set_output_delay {*}$outside_apb -min 0 [get_ports {scan_out[35]}]
 
 # resets, asynchronous into their synchronizers
 set_input_delay {*}$outside 0 [get_ports rst_n]

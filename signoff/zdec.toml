@@ -49,9 +49,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis"
 
-# scan ports carry nothing in functional mode, so the outside takes none of the period
+# scan ports carry nothing in functional mode, so the outside keeps only 50 ps
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
