@@ -8,6 +8,7 @@ all: ci
 
 include tools/tools.mk
 include flow/Makefile.flow
+include flow/checks.mk
 
 # test inputs
 cases:
@@ -39,7 +40,7 @@ floorplan-check: build/zdec_lane/placed.def build/zdec/placed.def
 	$(PYTHON) scripts/check_floorplan.py zdec_lane
 	$(PYTHON) scripts/check_floorplan.py zdec
 
-ci: check-cases model-check bench bench-four-state mutants early floorplan-check
+ci: check-cases model-check bench bench-four-state mutants early floorplan-check scan-sim vt-share
 
 clean:
 	rm -rf build/*
