@@ -72,3 +72,8 @@ descriptor from registers through a spare slot. The worst top endpoint is now
 buffers (646 ps), a placement matter. The hold slack after placement, with
 ideal clocks, is +3.7 ps in the lane and +24.7 ps at the top. Clock trees,
 routing and both corners were not run.
+
+The sign-off command's constraint check then asked for a port budget above
+zero on the scan ports in functional mode, so they were given 50 ps of outside
+delay. The top was placed again at WNS +79.1 ps with no failing endpoint, and
+its early check passed.

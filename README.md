@@ -17,17 +17,17 @@ the sign-off configuration in `signoff/`, and the run records in `runs/`.
 
 ## Targets and results
 
-Figures come from commit bd66de5 (RTL and constraints), from the runs named
+Figures come from commit 2991972 (RTL and constraints), from the runs named
 in the last column and recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 952 ps at SS with OCV | lane +59.8 ps, top +79.5 ps after placement (ideal clocks) | `runs/first_placement.rst` |
+| core clock | 952 ps at SS with OCV | lane +59.8 ps, top +79.1 ps after placement (ideal clocks) | `runs/first_placement.rst` |
 | throughput | at most 160 cycles a block a lane | 115 cycles a block (bench workload) | sign-off bench check, both levels |
 | lanes | 5 to 8 | 8 | `runs/first_synthesis.rst` |
-| placed cells | about 310,000 | 8 x 27,092 + 83,224 = 299,960 instances, taps included | `runs/first_placement.rst` |
-| partition utilization | 60% | lane 62.2%, top 61.1% | `runs/first_placement.rst` |
-| SLVT share | at most 28% | not measured yet | |
+| placed cells | about 310,000 | 8 x 27,092 + 83,038 = 299,774 instances, taps included | `runs/first_placement.rst` |
+| partition utilization | 60% | lane 62.2%, top 61.0% | `runs/first_placement.rst` |
+| SLVT share | at most 28% | lane 8.7%, top 4.1%, whole design 7.5% of placed cells | `make vt-share` |
 | IR drop | 2% a rail (top 1.5%, lane 0.5%) | not measured yet | |
 | setup and hold, all modes and corners | no violation | not run (no clock tree or routing yet) | |
 
@@ -64,15 +64,18 @@ Closed:
 - The testbench's twelve runs pass on the RTL, in the sign-off bench check at
   both levels and in the four-state simulator with the RTL's assertions
   (`make bench-four-state`). The mutation check passes at both levels.
-- Synthesis and placement of both levels at full size.
+- Synthesis and placement of both levels at full size, within the clock at
+  SS after placement, with scan chains stitched and shifted at gate level.
 
 Open:
 
 - Clock trees, routing, GDS, hand-off views and the full sign-off run at both
   levels: not run. Timing so far is after placement with ideal clocks, at SS
   only.
-- Scan shift simulation, flat timing, SLVT share, channel widths and the
-  summed IR drop: not run.
+- Flat timing, channel widths and the summed IR drop: not run. The scan shift
+  simulation runs on the placed netlists (36 chains at the top, through the
+  lanes' netlists, and 4 in the lane) with no delays, so it shows the chains'
+  connections, not their timing.
 - Equivalence of the netlists with the RTL: not run. Coverage is not in CI
   yet.
 - Two mutants of the lane survive (`rtl/lane/zdec_lane_front.sv` lines 90 and
