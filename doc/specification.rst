@@ -245,6 +245,16 @@ pass boundary until the last write of the pass has landed, and restore starts
 on a block only after its last x-pass write. An assertion in the lane checks
 that no tile-bank read hits a word whose write is still in flight.
 
+Size
+----
+
+At the first synthesis (slow corner, 952 ps) a lane had 23,123 cells with its
+five SRAMs and 64 clock gates, and the top 55,565 cells of its own. Placed with
+taps and repair buffers, a lane has 27,092 instances and the top 83,038, so
+eight lanes give about 300,000 placed instances against the planned 310,000.
+``LANES`` is 8, the largest count allowed and the nearest to the planned
+size.
+
 Errors and counters
 -------------------
 
