@@ -40,7 +40,7 @@ floorplan-check: build/zdec_lane/placed.def build/zdec/placed.def
 	$(PYTHON) scripts/check_floorplan.py zdec_lane
 	$(PYTHON) scripts/check_floorplan.py zdec
 
-ci: check-cases model-check bench bench-four-state mutants early floorplan-check scan-sim vt-share
+ci: check-cases model-check bench bench-four-state mutants early floorplan-check scan-sim vt-share route-lane
 
 clean:
 	rm -rf build/*
