@@ -285,6 +285,50 @@ of reset at every flip-flop (4 cycles), doubled for margin. The APB reset needs
 its two synchronizer cycles and one cycle of reset. Neither reset needs to
 outlast a handshake.
 
+Floorplan
+---------
+
+The outline is an L: a 640 x 320 um rectangle whose northeast quarter
+(x = 320 to 640 um, y = 160 to 320 um) belongs to the host interface. Nothing
+of the design lies in that quarter. The outline is the plan's first cut and is
+recomputed from the synthesized area at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - contents
+   * - lanes L0 to L2
+     - above the west spine, mirrored about the x axis (MX), so that their
+       link pins face the spine
+   * - west spine
+     - between the two rows of lanes, from the west edge to the merge
+       column; the input stream, APB, clock, reset and scan pins sit on the
+       west edge beside it
+   * - lanes L3 to L5
+     - below the west spine, unmirrored (R0)
+   * - merge column
+     - x = 320 to 420 um, from the south edge up to y = 160 um; its top
+       (y = 100 to 160 um) is the hub, which holds the link credit counters;
+       the output stream pins sit on the south edge below it
+   * - lanes L6 and L7
+     - east of the merge column, unmirrored, with their links crossing the
+       strip between them and the notch
+
+A lane is 83.7 x 122.85 um, sized for 60% utilization of its synthesized
+cells and macros. Its link, clock, reset and scan pins are on its north edge,
+inputs to the west of outputs. Inside, the data flows in a U: the staging SRAM
+sits by the input pins, the deposit array in the middle with extra spacing
+around its cells, the four tile banks along the far edge in facing pairs with
+6 um channels, and the lift and restore logic back up to the output pins.
+Channels between lanes are at most 12 um.
+
+The lane routes on M1 to M5, and its grid of M1 rails and M5 straps ends in
+its M5 supply pins. The top routes on M1 to M7 and adds M6 and M7 straps over
+the whole die, joined to the lanes' M5 straps from M6. Its M7 straps are its
+supply pins.
+
 Clocking
 --------
 
