@@ -5,3 +5,4 @@ first_placement,zdec_lane,detail_place,59.8,0,3.7 (ideal clock),not run,not run,
 first_placement,zdec,detail_place,-177.4,-2310.8,not run,not run,not run,11329.0,023e2c3
 second_placement,zdec,detail_place,79.5,0,24.7 (ideal clock),not run,not run,11613.2,bd66de5
 third_placement,zdec,detail_place,79.1,0,not reported,not run,not run,11398.2,2991972
+lane_route,zdec_lane,final,36.7 (flow) / 43.7 (sign-off),0,4.9 (FF),0,0 (router),not reported,b7e2df0
