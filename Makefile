@@ -9,6 +9,7 @@ all: ci
 include tools/tools.mk
 include flow/Makefile.flow
 include flow/checks.mk
+include tools/equiv.mk
 
 # test inputs
 cases:
@@ -40,7 +41,7 @@ floorplan-check: build/zdec_lane/placed.def build/zdec/placed.def
 	$(PYTHON) scripts/check_floorplan.py zdec_lane
 	$(PYTHON) scripts/check_floorplan.py zdec
 
-ci: check-cases model-check bench bench-four-state mutants early floorplan-check scan-sim vt-share route-lane
+ci: check-cases model-check bench bench-four-state mutants early floorplan-check scan-sim vt-share equiv route-lane
 
 clean:
 	rm -rf build/*
