@@ -55,3 +55,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["in_last"]
+reason = "the lane finds each block's trailer from the word count in its header; in_last marks the trailer for the link's own checks and feeds only an assertion in the lane"
