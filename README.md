@@ -17,8 +17,8 @@ the sign-off configuration in `signoff/`, and the run records in `runs/`.
 
 ## Targets and results
 
-Figures come from commit 2991972 (RTL and constraints), from the runs named
-in the last column and recorded in `runs/`.
+Figures come from commit 2991972 (RTL and constraints) and, for the routed
+lane, b7e2df0, from the runs named in the last column and recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,8 +28,9 @@ in the last column and recorded in `runs/`.
 | placed cells | about 310,000 | 8 x 27,092 + 83,038 = 299,774 instances, taps included | `runs/first_placement.rst` |
 | partition utilization | 60% | lane 62.2%, top 61.0% | `runs/first_placement.rst` |
 | SLVT share | at most 28% | lane 8.7%, top 4.1%, whole design 7.5% of placed cells | `make vt-share` |
-| IR drop | 2% a rail (top 1.5%, lane 0.5%) | not measured yet | |
-| setup and hold, all modes and corners | no violation | not run (no clock tree or routing yet) | |
+| IR drop | 2% a rail (top 1.5%, lane 0.5%) | lane 0.28%; top not measured yet | `runs/signoff_zdec_lane.rst` |
+| setup and hold, all modes and corners | no violation | lane routed: setup +43.7 ps (func, SS), hold +4.9 ps (func, FF); top not routed | `runs/signoff_zdec_lane.rst` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; gate-level runs and two DRC markers open | `runs/signoff_zdec_lane.rst` |
 
 ## Test command
 
@@ -69,15 +70,20 @@ Closed:
 
 Open:
 
-- Clock trees, routing, GDS, hand-off views and the full sign-off run at both
-  levels: not run. Timing so far is after placement with ideal clocks, at SS
-  only.
+- The lane is routed to GDS and its full sign-off run is open on two items
+  (`signoff/pending`): the gate-level runs fail on RTL assertions that fire
+  from arbitrary start states before the first reset, and the router left two
+  V0.M1.AUX.3 markers. The lane's hold margin at FF is 4.9 ps.
+- The top's clock tree, routing, GDS and sign-off, the lane views from the
+  routed lane, and the hand-off views: not run. The top's timing so far is
+  after placement with ideal clocks, at SS only.
 - Flat timing, channel widths and the summed IR drop: not run. The scan shift
   simulation runs on the placed netlists (36 chains at the top, through the
   lanes' netlists, and 4 in the lane) with no delays, so it shows the chains'
   connections, not their timing.
-- Equivalence of the netlists with the RTL: not run. Coverage is not in CI
-  yet.
+- Equivalence is proved on the placed netlists with scan (`make equiv`),
+  not yet on the routed ones. Coverage passed in the lane's sign-off run but
+  is not in CI yet.
 - Two mutants of the lane survive (`rtl/lane/zdec_lane_front.sv` lines 90 and
   91, the guard on taking the next block's header during the first readout
   row). A model check of the lane's readout and lift scheduling showed that
