@@ -27,17 +27,28 @@ layout = pya.Layout()
 layout.read(settings["def_file"], options)
 top = layout.top_cell()
 
+# an empty cell stands for the layout that a file below brings, and a cell that is filled keeps its first
+# layout, so the kit's cells inside a hardened block are not laid twice
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in settings["gds"].split():
-    layout.read(path)
+    for cell in layout.each_cell():
+        if cell.is_empty():
+            cell.ghost_cell = True
+    layout.read(path, gds_options)
 
 black_boxes = settings["black_boxes"].split()
+for cell in layout.each_cell():
+    if any(fnmatch.fnmatch(cell.name, pattern) for pattern in black_boxes):
+        cell.clear()
+        cell.ghost_cell = False
+
 empty = []
 for index in top.each_child_cell():
     cell = layout.cell(index)
     if not cell.is_empty() and not cell.is_ghost_cell():
         continue
     if any(fnmatch.fnmatch(cell.name, pattern) for pattern in black_boxes):
-        cell.clear()
         continue
     empty.append(cell.name)
 if empty:

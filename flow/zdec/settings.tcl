@@ -52,3 +52,18 @@ set setup_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
 set image_width 2400
+
+# clock: a trunk along the spine to the hub, a branch to each lane, and the register trees below the hub
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set branch_buffer BUFx8_ASAP7_75t_SL
+set delay_buffer BUFx2_ASAP7_75t_SL
+set trunk_step 120.0
+set branch_offset 4.0
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set max_skew 25
+set lane_arrival_tolerance 8
+set corners {ss ff}
+set clock_wire_layer M5
+set hold_margin 5
+set slew_margin 10

@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/zdec_lane/corners.tcl
+source flow/common/corners.tcl
 flow_begin zdec_lane
 set ::clock_tree_built 1
 load_corners cts

@@ -4,12 +4,14 @@ set corner [string toupper [env_or FLOW_CORNER ss]]
 set views $lane_views
 file mkdir $views
 
+# one corner a session, since with several loaded every view takes the slow clock-to-output
 read_views $corner
-read_db $out/detail_place.odb
+read_db $out/final.odb
 
 # the arcs must not carry the slow library's port driver, and the top derates them itself
 set source [open $sdc_file]
-set sdc [open $views/abstract.sdc w]
+set sdc_copy $views/abstract_[string tolower $corner].sdc
+set sdc [open $sdc_copy w]
 foreach line [split [read $source] \n] {
   if {![regexp {set_driving_cell|set_timing_derate} $line]} {
     puts $sdc $line
@@ -17,9 +19,10 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sdc
-read_sdc $views/abstract.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_copy
+set_propagated_clock [all_clocks]
+read_spef $out/final.spef
 
 set tag [string tolower $corner]
 write_timing_model -library_name zdec_lane_$tag $views/zdec_lane_$tag.lib
