@@ -496,6 +496,14 @@ module zdec_tb;
     end
   end
 
+  // assertions in the design stay off until both resets have been held for their minimum lengths and released,
+  // because its state before then is arbitrary
+  initial begin : assertion_gate
+    $assertoff;
+    wait (clk_checks_on && apb_checks_on && rst_n === 1'b1 && presetn === 1'b1);
+    $asserton;
+  end
+
   // apb master
   bit apb_busy = 1'b0;
   event apb_setup;

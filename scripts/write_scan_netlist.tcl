@@ -1,2 +1,0 @@
-read_db $::env(SCAN_DB)
-write_verilog $::env(SCAN_NETLIST)
