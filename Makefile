@@ -2,7 +2,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 LEVELS := zdec_lane zdec
 
-.PHONY: all ci cases check-cases model-check bench early floorplan-check mutants clean
+.PHONY: all ci signoff cases check-cases model-check bench early floorplan-check mutants clean
 
 all: ci
 
@@ -41,7 +41,16 @@ floorplan-check: build/zdec_lane/placed.def build/zdec/placed.def
 	$(PYTHON) scripts/check_floorplan.py zdec_lane
 	$(PYTHON) scripts/check_floorplan.py zdec
 
-ci: check-cases model-check bench bench-four-state mutants early floorplan-check scan-sim vt-share equiv route-lane
+ci: check-cases model-check bench bench-four-state xcheck mutants early floorplan-check route flow-check scan-sim vt-share equiv
+
+# every level to GDS, the sign-off command on each, then the project's own checks;
+# the command ends with 0 on an open verdict, so its last line is the result
+SIGNOFF_JOBS ?= 8
+
+signoff: route
+	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) flow-check floorplan-check scan-sim vt-share xcheck flat-timing ir-sum
 
 clean:
 	rm -rf build/*

@@ -5,25 +5,20 @@ FLOW_MACROS ?= macros
 CHECK_BUILD ?= $(FLOW_BUILD)
 SCAN_BENCH := scripts/gen_scan_tb.py tb/models/ICGx2_ASAP7_75t_R.sv $(sort $(wildcard $(FLOW_MACROS)/sram2p_*.sv))
 
-.PHONY: scan-sim scan-sim-lane scan-sim-top vt-share
+.PHONY: scan-sim scan-sim-lane scan-sim-top vt-share flow-check
 scan-sim: scan-sim-lane scan-sim-top
 
-# placed netlists with the stitched chains
-$(CHECK_BUILD)/%/placed_scan.v: $(FLOW_BUILD)/%/detail_place.odb scripts/write_scan_netlist.tcl
-	@mkdir -p $(@D)
-	$(call scan_netlist,$<,$@)
-
-# benches, each traced against its netlist and chain list
-$(CHECK_BUILD)/zdec_lane/scan_sim/scan_tb.f: $(CHECK_BUILD)/zdec_lane/placed_scan.v \
+# benches on the routed netlists, each traced against its netlist and chain list
+$(CHECK_BUILD)/zdec_lane/scan_sim/scan_tb.f: $(FLOW_BUILD)/zdec_lane/final.v \
 		$(FLOW_BUILD)/zdec_lane/reports/scan_chains.txt $(SCAN_BENCH)
 	$(PYTHON) scripts/gen_scan_tb.py --top zdec_lane --netlist $< \
 		--chains $(FLOW_BUILD)/zdec_lane/reports/scan_chains.txt --macros $(FLOW_MACROS) --out $(@D)
 
-$(CHECK_BUILD)/zdec/scan_sim/scan_tb.f: $(CHECK_BUILD)/zdec/placed_scan.v $(CHECK_BUILD)/zdec_lane/placed_scan.v \
+$(CHECK_BUILD)/zdec/scan_sim/scan_tb.f: $(FLOW_BUILD)/zdec/final.v $(FLOW_BUILD)/zdec_lane/final.v \
 		$(FLOW_BUILD)/zdec/reports/scan_chains.txt $(FLOW_BUILD)/zdec_lane/reports/scan_chains.txt $(SCAN_BENCH)
 	$(PYTHON) scripts/gen_scan_tb.py --top zdec --netlist $< \
 		--chains $(FLOW_BUILD)/zdec/reports/scan_chains.txt \
-		--lane-netlist $(CHECK_BUILD)/zdec_lane/placed_scan.v \
+		--lane-netlist $(FLOW_BUILD)/zdec_lane/final.v \
 		--lane-chains $(FLOW_BUILD)/zdec_lane/reports/scan_chains.txt --macros $(FLOW_MACROS) --out $(@D)
 
 scan-sim-lane: $(CHECK_BUILD)/zdec_lane/scan_sim/scan_tb.f
@@ -33,8 +28,54 @@ scan-sim-top: $(CHECK_BUILD)/zdec/scan_sim/scan_tb.f
 	@$(call scan_shift,$(<D))
 
 # threshold mix of every level and of the whole design
-VT_LANE_DEF ?= $(FLOW_BUILD)/zdec_lane/placed.def
-VT_TOP_DEF ?= $(FLOW_BUILD)/zdec/placed.def
+VT_LANE_DEF ?= $(FLOW_BUILD)/zdec_lane/final.def
+VT_TOP_DEF ?= $(FLOW_BUILD)/zdec/final.def
 
 vt-share: $(VT_LANE_DEF) $(VT_TOP_DEF)
 	$(PYTHON) scripts/check_vt_share.py --lane $(VT_LANE_DEF) --top $(VT_TOP_DEF)
+
+# faults and slack of each routed level against the pending list
+FLOW_CHECKS := $(foreach level,zdec_lane zdec,$(FLOW_BUILD)/$(level)/final.def)
+
+flow-check: $(FLOW_CHECKS)
+	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
+		$(foreach level,zdec_lane zdec,$(level)=$(FLOW_BUILD)/$(level)/reports/final.checks.txt)
+
+# static IR drop of the lane and the top added per rail
+IR_LANE_REPORT ?= build/signoff/zdec_lane/report.json
+IR_TOP_REPORT ?= build/signoff/zdec/report.json
+
+.PHONY: ir-sum
+ir-sum:
+	$(PYTHON) scripts/check_ir_sum.py --lane $(IR_LANE_REPORT) --top $(IR_TOP_REPORT)
+
+# flat timing of the top with every lane's netlist and parasitics, a session for each mode and corner
+include tools/flat.mk
+
+FLAT_BUILD ?= $(CHECK_BUILD)/flat
+FLAT_TOP_NETLIST ?= $(FLOW_BUILD)/zdec/final.v
+FLAT_TOP_SPEF ?= $(FLOW_BUILD)/zdec/final.spef
+FLAT_LANE_NETLIST ?= $(FLOW_BUILD)/zdec_lane/final.v
+FLAT_LANE_SPEF ?= $(FLOW_BUILD)/zdec_lane/final.spef
+FLAT_PENDING ?= signoff/pending
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner)/summary.txt))
+
+# every session runs, so that one failure still shows the others' figures
+.PHONY: flat-timing
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    out=$(FLAT_BUILD)/$${mode}_$${corner}; \
+	    mkdir -p $$out && rm -f $$out/summary.txt; \
+	    echo "flat timing $$mode $$corner"; \
+	    $(call flat_timer,FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$out FLAT_PLACED_TOP=0 \
+	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	      FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_MACROS=$(FLOW_MACROS),$$out/flat.log) \
+	      || status=1; \
+	  done; \
+	done; \
+	$(PYTHON) scripts/check_flat_timing.py --pending $(FLAT_PENDING) $(FLAT_SUMMARIES) || status=1; \
+	exit $$status
