@@ -1,10 +1,5 @@
-LAYPNR ?= laypnr
 POPPY ?= poppy
 CHECK_THREADS ?= 4
-
-# netlist with scan written from a placed database: database, netlist
-scan_netlist = SCAN_DB=$(1) SCAN_NETLIST=$(2) $(LAYPNR) -exit scripts/write_scan_netlist.tcl > $(2).log 2>&1 \
-	|| { tail -n 20 $(2).log; exit 1; }
 
 # gate-level shift run of a generated bench folder, passing only on exit 0 with the bench's own verdict
 scan_shift = $(POPPY) sim -f $(1)/scan_tb.f --top scan_tb -nospecify --seed 1 \
@@ -14,3 +9,23 @@ scan_shift = $(POPPY) sim -f $(1)/scan_tb.f --top scan_tb -nospecify --seed 1 \
 	verdict=$$(grep -o -E 'SCAN (PASS|FAIL).*' $(1)/sim.log | tail -n 1); \
 	echo "$(1): $${verdict:-no verdict} (exit $$status)"; \
 	if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -q '^SCAN PASS'; then grep -v -i warning $(1)/sim.log | tail -n 20; exit 1; fi
+
+# four-state run of the top from unknown inputs through both resets
+# XCHECK_FILES swaps in copies of sources, each for the listed file of the same name
+XCHECK_BUILD ?= build/xcheck
+XCHECK_FILES ?=
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_BUILD)
+	@awk -v swaps="$(XCHECK_FILES)" ' \
+	  BEGIN { count = split(swaps, list, " "); for (i = 1; i <= count; i++) { name = list[i]; sub(/.*\//, "", name); by_name[name] = list[i] } } \
+	  { name = $$0; sub(/.*\//, "", name); if (name in by_name) { print by_name[name]; used[name] = 1 } else print } \
+	  END { for (name in by_name) if (!(name in used)) { print "xcheck: no source named " name > "/dev/stderr"; exit 1 } }' \
+	  tb/zdec_xcheck_tb.f > $(XCHECK_BUILD)/sources.f
+	@$(POPPY) sim -f $(XCHECK_BUILD)/sources.f --top zdec_xcheck_tb --seed 1 \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(XCHECK_BUILD)/cache > $(XCHECK_BUILD)/sim.log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -o -E '^XCHECK (PASS|FAIL).*' $(XCHECK_BUILD)/sim.log | tail -n 1); \
+	echo "xcheck: $${verdict:-no verdict} (exit $$status)"; \
+	if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -q '^XCHECK PASS'; then grep -v -i warning $(XCHECK_BUILD)/sim.log | tail -n 20; exit 1; fi

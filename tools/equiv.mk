@@ -29,13 +29,13 @@ $(EQUIV_TOP)/in/ref.v: $(ZDEC_TOP_RTL) rtl/lane/zdec_lane.sv
 		--findings $(EQUIV_TOP)/ref.findings -o $@ $^ > $(EQUIV_TOP)/ref.log 2>&1 \
 		|| { tail -n 20 $(EQUIV_TOP)/ref.log; exit 1; }
 
-# placed netlists with scan, less the scan outputs
-$(EQUIV_LANE)/in/net.v: $(EQUIV_BUILD)/zdec_lane/placed_scan.v tools/equiv/drop_ports.py
+# routed netlists, less the scan outputs
+$(EQUIV_LANE)/in/net.v: $(FLOW_BUILD)/zdec_lane/final.v tools/equiv/drop_ports.py
 	@mkdir -p $(@D)
 	$(PYTHON) tools/equiv/drop_ports.py --top zdec_lane --port scan_out $< $@
 
 # the top also takes its synthesis stages as hints
-$(EQUIV_TOP)/in/net.v: $(EQUIV_BUILD)/zdec/placed_scan.v tools/equiv/drop_ports.py
+$(EQUIV_TOP)/in/net.v: $(FLOW_BUILD)/zdec/final.v tools/equiv/drop_ports.py
 	@mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	cp -r build/zdec/synth/stages $(@D)/stages
