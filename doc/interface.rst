@@ -323,6 +323,8 @@ APB registers
 -------------
 
 The APB port follows APB3. Addresses are byte addresses of 32-bit registers.
+Writes take only the bits of the fields listed below, so ``pwdata`` bits 31:12
+are never used.
 
 .. list-table::
    :header-rows: 1

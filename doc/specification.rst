@@ -290,8 +290,8 @@ Floorplan
 
 The outline is an L: a 640 x 320 um rectangle whose northeast quarter
 (x = 320 to 640 um, y = 160 to 320 um) belongs to the host interface. Nothing
-of the design lies in that quarter. The outline is the plan's first cut and is
-recomputed from the synthesized area at RTL freeze.
+of the design lies in that quarter. The outline is derived below and is fixed
+from RTL freeze on.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +323,48 @@ sits by the input pins, the deposit array in the middle with extra spacing
 around its cells, the four tile banks along the far edge in facing pairs with
 6 um channels, and the lift and restore logic back up to the output pins.
 Channels between lanes are at most 12 um.
+
+Outline
+~~~~~~~
+
+The lane's footprint follows from 60% utilization. Its synthesized cells take
+4,269.5 um2 with every flip-flop counted as its scan twin, and its five SRAMs
+1,629.8 um2, so its core needs 9,832 um2. The four tile banks with their
+channels set the core's aspect ratio to 1.48, which gives a core of 81.54 x
+120.69 um in whole sites and rows, and a lane of 83.7 x 122.85 um
+(10,282.5 um2) with its 1.08 um margin.
+
+The die is the smallest L whose 2:1 bounding rectangle, of width W, holds the
+lanes as planned:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - bound
+     - rule
+     - W at least
+   * - three lanes side by side in the west half
+     - W/2 >= 3 x 83.7 + 2 x 12 um channels
+     - 550.2 um
+   * - two lane rows and the spine in the west half
+     - W/2 >= 2 x 122.85 + spine
+     - 637.4 um
+   * - one lane row and the strip under the notch
+     - W/4 >= 122.85 + strip
+     - 564.2 um
+   * - the merge column and two lanes east of the west half
+     - W/2 >= 100 + 2 x 83.7 + 12
+     - 558.8 um
+
+The spine and the strip are sized by the nets that cross them. On the routed
+top, 1,421 nets cross the spine at the west edge of the hub (x = 300 um), and
+354 nets (the links of lanes 6 and 7) run along the strip. M4 and M6 give 35.4
+horizontal tracks per um once the M6 straps are taken out, and at 55% use of
+them the spine needs 73.0 um and the strip 18.2 um. The spine sets the bound,
+and W is rounded up to 640 um, which leaves a spine of 74.3 um and a strip of
+37.15 um. The die area is 0.75 x 640 x 320 = 153,600 um2, of which the eight
+lanes take 82,260 um2.
 
 The lane routes on M1 to M5, and its grid of M1 rails and M5 straps ends in
 its M5 supply pins. The top routes on M1 to M7 and adds M6 and M7 straps over

@@ -38,10 +38,36 @@ model = ["macros/sram2p_64x64.sv"]
 models = ["tb/models/ICGx2_ASAP7_75t_R.sv"]
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_regs.snap_req", "u_control.u_settings_receiver.fetch_request",
+        "u_control.u_settings_receiver.settings_ack", "u_control.u_settings_sender.settings_req",
+        "u_control.u_snapshot.snap_ack"]
+reason = "requests and acknowledges of the settings and counter-snapshot handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_settings_sender.settings_word"]
+to = ["u_control.u_settings_receiver.minexp", "u_control.u_settings_receiver.stop"]
+reason = "the settings word holds still from its request to its acknowledge, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_snapshot.snapshot", "u_control.u_snapshot.snap_loaded"]
+to = ["prdata", "pslverr"]
+reason = "the snapshot and its flag hold still from the acknowledge to the next request, and a read returns them only after the synchronized acknowledge"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets enter through two-stage synchronizers in their own domains"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]",
+         "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]",
+         "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the widest writable field, MINEXP, holds bits 11:0, and writes ignore the rest of pwdata"
 
 [[inserted]]
 hold = { scan_en = 0 }
