@@ -103,10 +103,15 @@ write_reports global_route_repaired
 corner_summary global_route_repaired
 save_stage global_route
 
-# the database is kept with any violations left, for a look at them
+# vias stay inside M1 pins where they fit, because a stub between two M2 tracks is otherwise reached
+# by an M1 jog, and a net that branches at the pin jogs both ways across the cell's via 0, which breaks
+# V0.M1.AUX.3 (via 0 as wide as its M1), a rule that the router does not check
 set drc_report $out/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $top_layer \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
 check_antennas -report_file $out/reports/antenna.rpt
+
+# the database is kept with any violations left, for a look at them
 save_stage route
 set file [open $drc_report]
 set violations [regexp -all -line {^violation type} [read $file]]
