@@ -34,11 +34,23 @@ proc write_flow_checks {stage drc_report} {
   set block [ord::get_db_block]
   set counts [dict create]
 
+  # an input port that nothing reads is listed by the check but ends no path
   check_setup -verbose -unconstrained_endpoints > $::out/reports/$stage.unconstrained.rpt
   set file [open $::out/reports/$stage.unconstrained.rpt]
-  set lines [regexp -all -line {\S} [read $file]]
+  set unconstrained 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+      set port [$block findBTerm $name]
+      if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+        continue
+      }
+      incr unconstrained
+    } elseif {[regexp {\S} $line] && ![regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $line]} {
+      error "cannot read the line '$line' of $stage.unconstrained.rpt"
+    }
+  }
   close $file
-  dict set counts unconstrained_endpoints $lines
+  dict set counts unconstrained_endpoints $unconstrained
 
   # the constraints are read again with the log captured, and every name that matches nothing counts
   utl::teeStringBegin
