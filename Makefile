@@ -23,10 +23,10 @@ model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/check_zfp.py
 
-# sign-off groups that need only the sources
+# sign-off groups that need only the sources; coverage since the RTL freeze
 bench:
-	$(SIGNOFF) run signoff/zdec_lane.toml --only lock,design,bench --out build/signoff/zdec_lane.bench
-	$(SIGNOFF) run signoff/zdec.toml --only lock,design,bench --out build/signoff/zdec.bench
+	$(SIGNOFF) run signoff/zdec_lane.toml --only lock,design,bench,coverage --out build/signoff/zdec_lane.bench
+	$(SIGNOFF) run signoff/zdec.toml --only lock,design,bench,coverage --out build/signoff/zdec.bench
 
 mutants:
 	$(SIGNOFF) run signoff/zdec_lane.toml --only mutants --out build/signoff/zdec_lane.mutants
@@ -48,8 +48,8 @@ ci: check-cases model-check bench bench-four-state xcheck mutants early floorpla
 SIGNOFF_JOBS ?= 8
 
 signoff: route
-	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) flow-check floorplan-check scan-sim vt-share xcheck flat-timing ir-sum
 
 clean:

@@ -25,3 +25,17 @@ The scan shift simulation (``make scan-sim``) and the SLVT count (``make
 vt-share``) were also seen to fail: a chain flop with its scan enable tied low,
 two chain flops swapped, a wrong chain length, and a lane with every scan
 flop renamed to SLVT (33.8% against 28%).
+
+Flow check
+----------
+
+``scripts/check_flow.py`` reads the last stage's fault counts and slacks of
+each routed level (``reports/final.checks.txt``) and fails on any that
+``signoff/pending`` does not list (``make flow-check``). It was seen to fail
+on a copy of the lane's report with ``unrouted_nets 3`` and
+``hold_wns_ps_ff -2.0`` (both named as FAIL), and on a copy cut after three
+lines (no figure for the rest); with both rows listed in a scratch pending
+file the same copy passed with them shown as listed. Its first version counted
+every character of the unconstrained-endpoint report and took the top's
+unread ``pwdata[31:12]`` as endpoints (241); it now counts names, leaves out
+input ports that nothing reads, and stops on a line that it cannot read.

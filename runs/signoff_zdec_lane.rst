@@ -51,8 +51,54 @@ The gate-level runs failed in every run from every start: the bench reports
 an assertion of the top's RTL (``zdec_link_credit`` line 48) failing in the
 first cycles, while the synchronized reset is still arbitrary. A check of the
 RTL in the simulator from random start states showed the same for assertions
-in ``zdec_output_assembler`` and ``zdec_lane_front``. The assertions must be
-written so that the arbitrary state before the first reset cannot fire them;
-until then the netlists are not judged by this check. The two DRC markers are
-V0 vias narrower than their M1 in the routed lane; their cause was not looked
-into.
+in ``zdec_output_assembler`` and ``zdec_lane_front``. The two DRC markers are
+V0 vias narrower than their M1 in the routed lane.
+
+Second run: SIGNOFF PASS
+------------------------
+
+Two fixes followed. The testbench now holds the design's assertions off from
+time 0 until both resets have been held for their minimum lengths and
+released; no assertion changed, and a copy of the credit counter that counts
+each return twice still fails its assertion in mid-traffic. The DRC markers
+were router M1 jogs that crossed a cell's via 0 both ways where a net
+branches at an input pin lying between two M2 tracks; a run of that one rule
+over the whole die found four, two of them in windows that sign-off does not
+sample. The router now puts via 1 inside the M1 pin where it fits
+(``-via_in_pin_bottom_layer M1``), and the rule finds none over the whole die.
+
+``signoff run signoff/zdec_lane.toml -j 8`` on the routed lane of commit
+dee9d37 (views from the routed lane) gave::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 36 of the die's 117 windows; --seed draws others
+            note: 13040 markers lie in 10 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS zdec_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - setup slack, func, SS / FF
+     - +43.7 / +265.7 ps
+     - +43.6 / +262.4 ps
+   * - hold slack, func, SS / FF
+     - +19.9 / +4.9 ps
+     - +19.9 / +5.3 ps
+   * - gate-level runs passing
+     - 0 of 24
+     - 24 of 24
+   * - DRC markers outside the stock classes
+     - 2
+     - 0
+   * - power, IR drop
+     - 19.8 mW, 0.28%
+     - 19.8 mW, 0.28%
+
+That run was made without ``--record``, so its figures are not yet in
+``runs/signoff.csv``; ``make signoff`` records them. DRC samples 36 of the
+117 windows, so the other 81 were checked for V0.M1.AUX.3 alone.
