@@ -41,7 +41,7 @@ floorplan-check: build/zdec_lane/placed.def build/zdec/placed.def
 	$(PYTHON) scripts/check_floorplan.py zdec_lane
 	$(PYTHON) scripts/check_floorplan.py zdec
 
-ci: check-cases model-check bench bench-four-state xcheck mutants early floorplan-check route flow-check scan-sim vt-share equiv
+ci: check-cases model-check bench bench-four-state xcheck mutants early floorplan-check route flow-check port-clocks scan-sim vt-share equiv
 
 # every level to GDS, the sign-off command on each, then the project's own checks;
 # the command ends with 0 on an open verdict, so its last line is the result
@@ -50,7 +50,7 @@ SIGNOFF_JOBS ?= 8
 signoff: route
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) flow-check floorplan-check scan-sim vt-share xcheck flat-timing ir-sum
+	$(MAKE) flow-check port-clocks floorplan-check scan-sim vt-share xcheck flat-timing ir-sum
 
 clean:
 	rm -rf build/*

@@ -5,7 +5,7 @@ FLOW_MACROS ?= macros
 CHECK_BUILD ?= $(FLOW_BUILD)
 SCAN_BENCH := scripts/gen_scan_tb.py tb/models/ICGx2_ASAP7_75t_R.sv $(sort $(wildcard $(FLOW_MACROS)/sram2p_*.sv))
 
-.PHONY: scan-sim scan-sim-lane scan-sim-top vt-share flow-check
+.PHONY: scan-sim scan-sim-lane scan-sim-top vt-share flow-check port-clocks
 scan-sim: scan-sim-lane scan-sim-top
 
 # benches on the routed netlists, each traced against its netlist and chain list
@@ -40,6 +40,16 @@ FLOW_CHECKS := $(foreach level,zdec_lane zdec,$(FLOW_BUILD)/$(level)/final.def)
 flow-check: $(FLOW_CHECKS)
 	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
 		$(foreach level,zdec_lane zdec,$(level)=$(FLOW_BUILD)/$(level)/reports/final.checks.txt)
+
+# clock arrival at the registers on data port paths of each routed level, one corner a session
+PORT_CLOCK_REPORTS := $(foreach level,zdec_lane zdec,$(foreach corner,ss ff,$(FLOW_BUILD)/$(level)/reports/port_clocks_$(corner).txt))
+
+$(FLOW_BUILD)/%/reports/port_clocks_ss.txt $(FLOW_BUILD)/%/reports/port_clocks_ff.txt &: $(FLOW_BUILD)/%/final.def scripts/port_clocks.tcl
+	$(call layout_script,PORT_CLOCKS_LEVEL=$* PORT_CLOCKS_CORNER=ss,scripts/port_clocks.tcl,$(FLOW_BUILD)/$*/port_clocks_ss.log)
+	$(call layout_script,PORT_CLOCKS_LEVEL=$* PORT_CLOCKS_CORNER=ff,scripts/port_clocks.tcl,$(FLOW_BUILD)/$*/port_clocks_ff.log)
+
+port-clocks: $(PORT_CLOCK_REPORTS)
+	@for report in $^; do echo "$$report"; cat "$$report"; done
 
 # static IR drop of the lane and the top added per rail
 IR_LANE_REPORT ?= build/signoff/zdec_lane/report.json
