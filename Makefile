@@ -47,7 +47,7 @@ ci: check-cases model-check bench bench-four-state xcheck mutants early floorpla
 # the command ends with 0 on an open verdict, so its last line is the result
 SIGNOFF_JOBS ?= 8
 
-signoff: route
+signoff: route handoff
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) flow-check port-clocks floorplan-check scan-sim vt-share xcheck flat-timing ir-sum
