@@ -9,7 +9,7 @@ foreach vt {R L SL} {
 foreach {dir name} [macro_views] {
   read_lef $dir/$name.lef
 }
-read_def $out/placed.def
+read_def [env_or FLOW_IMAGE_DEF $out/placed.def]
 
 # cells and macros without the grid, which would hide them
 set width [env_or FLOW_IMAGE_WIDTH $image_width]
