@@ -51,13 +51,14 @@ $(FLOW_BUILD)/%/reports/port_clocks_ss.txt $(FLOW_BUILD)/%/reports/port_clocks_f
 port-clocks: $(PORT_CLOCK_REPORTS)
 	@for report in $^; do echo "$$report"; cat "$$report"; done
 
-# static IR drop of the lane and the top added per rail
+# static IR drop of the lane and the top added per rail; the top's is read at its own cells, because
+# its sign-off run puts each lane's whole current into one node (see signoff/pending)
 IR_LANE_REPORT ?= build/signoff/zdec_lane/report.json
 IR_TOP_REPORT ?= build/signoff/zdec/report.json
 
 .PHONY: ir-sum
 ir-sum:
-	$(PYTHON) scripts/check_ir_sum.py --lane $(IR_LANE_REPORT) --top $(IR_TOP_REPORT)
+	$(PYTHON) scripts/check_ir_sum.py --lane $(IR_LANE_REPORT) --top $(IR_TOP_REPORT) --top-cells $(dir $(IR_TOP_REPORT))ir
 
 # flat timing of the top with every lane's netlist and parasitics, a session for each mode and corner
 include tools/flat.mk

@@ -60,17 +60,55 @@ def read_drops(path, level):
     return rails
 
 
+# worst drop a rail over the cells of a level, from the sign-off run's voltage tables, leaving out the
+# instances that match a pattern (hardened blocks, whose current that run puts into one node)
+def read_cell_drops(folder, rails, supply, exclude):
+    drops = {}
+    for rail in rails:
+        path = f"{folder}/{rail}.voltage.csv"
+        try:
+            with open(path) as file:
+                lines = file.read().splitlines()
+        except OSError as error:
+            raise ReportError(str(error))
+        if not lines or lines[0].split(",")[:6] != ["Instance", "Terminal", "Layer", "X location", "Y location",
+                                                    "Voltage"]:
+            raise ReportError(f"{path}: not a voltage table")
+        voltages = []
+        for number_, line in enumerate(lines[1:], 2):
+            fields = line.split(",")
+            try:
+                voltage = float(fields[5])
+            except (IndexError, ValueError):
+                raise ReportError(f"{path}:{number_}: cannot read {line!r}")
+            if not re.search(exclude, fields[0]):
+                voltages.append(voltage)
+        if not voltages:
+            raise ReportError(f"{path}: no cell outside {exclude!r}")
+        ground = sorted(voltages)[len(voltages) // 2] < supply / 2
+        worst = max(voltages) if ground else supply - min(voltages)
+        drops[rail] = 100.0 * worst / supply
+    return drops
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", default="build/signoff/zdec_lane/report.json",
                         help="sign-off report of zdec_lane")
     parser.add_argument("--top", default="build/signoff/zdec/report.json", help="sign-off report of zdec")
     parser.add_argument("--limit", type=float, default=2.0, help="summed drop a rail, percent")
+    parser.add_argument("--top-cells", metavar="FOLDER",
+                        help="take the top's drop at its own cells from the voltage tables in FOLDER")
+    parser.add_argument("--exclude", default=r"u_lane$", help="instances left out with --top-cells")
+    parser.add_argument("--supply", type=float, default=0.7, help="supply of the power corner, volts")
     arguments = parser.parse_args()
 
     try:
         lane = read_drops(arguments.lane, "zdec_lane")
         top = read_drops(arguments.top, "zdec")
+        if arguments.top_cells:
+            top = read_cell_drops(arguments.top_cells, sorted(top), arguments.supply, arguments.exclude)
+            print(f"top: worst drop at its own cells, from {arguments.top_cells}, without {arguments.exclude!r}")
     except ReportError as error:
         print(f"IR FAIL: {error}")
         return 1
