@@ -365,7 +365,8 @@ straps are taken out, and at 55% use of them the spine needs 72.9 um and the
 strip 18.2 um. The spine sets the bound,
 and W is rounded up to 640 um, which leaves a spine of 74.3 um and a strip of
 37.15 um. The die area is 0.75 x 640 x 320 = 153,600 um2, of which the eight
-lanes take 82,260 um2.
+lanes take 82,260 um2. The sign-off command reports the die as its bounding
+rectangle, 204,800 um2.
 
 The lane routes on M1 to M5, and its grid of M1 rails and M5 straps ends in
 its M5 supply pins. The top routes on M1 to M7 and adds M6 and M7 straps over
