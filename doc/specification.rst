@@ -349,7 +349,7 @@ lanes as planned:
      - 550.2 um
    * - two lane rows and the spine in the west half
      - W/2 >= 2 x 122.85 + spine
-     - 637.2 um
+     - 638.0 um
    * - one lane row and the strip under the notch
      - W/4 >= 122.85 + strip
      - 564.2 um
@@ -358,10 +358,10 @@ lanes as planned:
      - 558.8 um
 
 The spine and the strip are sized by the nets that cross them. On the routed
-top, 1,420 nets have pins on both sides of x = 300 um, 20 um west of the hub
+top, 1,427 nets have pins on both sides of x = 300 um, 20 um west of the hub
 (``build/zdec/reports/spine.txt``), and 354 nets (the links of lanes 6 and 7)
 run along the strip. M4 and M6 give 35.4 horizontal tracks per um once the M6
-straps are taken out, and at 55% use of them the spine needs 72.9 um and the
+straps are taken out, and at 55% use of them the spine needs 73.3 um and the
 strip 18.2 um. The spine sets the bound,
 and W is rounded up to 640 um, which leaves a spine of 74.3 um and a strip of
 37.15 um. The die area is 0.75 x 640 x 320 = 153,600 um2, of which the eight
@@ -392,7 +392,7 @@ delay, the middle of the minimum and maximum clock-tree paths in its timing
 view (190 ps at SS), so that the link's registers at both ends are clocked
 together. Delay buffers are added on the branches, and at the root of the
 register tree where a branch is late, until every lane pin is within 8 ps of
-that time at SS. The trunk, branches and delay buffers are then held, and get
+that time at SS, before the new cells are legalized. The trunk, branches and delay buffers are then held, and get
 double width and spacing. ``pclk`` gets a tree of its own.
 
 Budgets

@@ -6,5 +6,5 @@ first_placement,zdec,detail_place,-177.4,-2310.8,not run,not run,not run,11329.0
 second_placement,zdec,detail_place,79.5,0,24.7 (ideal clock),not run,not run,11613.2,bd66de5
 third_placement,zdec,detail_place,79.1,0,not reported,not run,not run,11398.2,2991972
 lane_route,zdec_lane,final,36.7 (flow) / 43.7 (sign-off),0,4.9 (FF),0,0 (router),not reported,b7e2df0
-top_route,zdec,final,54.6 (flow),0,5.4 (FF),0,0 (router),12609.0,a4d55fb
+top_route,zdec,final,104.7 (flow),0,6.5 (FF),1 (repaired route),0 (router),12556.6,0e42707
 lane_pin_vias,zdec_lane,final,36.7 (flow) / 43.6 (sign-off),0,5.0 (FF) / 5.3 (sign-off),0,0 (router); 0 sign-off,not reported,dee9d37
