@@ -99,6 +99,7 @@ dee9d37 (views from the routed lane) gave::
      - 19.8 mW, 0.28%
      - 19.8 mW, 0.28%
 
-That run was made without ``--record``, so its figures are not yet in
-``runs/signoff.csv``; ``make signoff`` records them. DRC samples 36 of the
-117 windows, so the other 81 were checked for V0.M1.AUX.3 alone.
+A repeat of that run with ``--record`` (``--out build/signoff/zdec_lane.record``)
+gave the same verdict and wrote its figures to ``runs/signoff.csv``. DRC
+samples 36 of the 117 windows, so the other 81 were checked for V0.M1.AUX.3
+alone.
