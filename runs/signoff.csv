@@ -1,4 +1,18 @@
 name,figure,value
+zdec,bench_cycles_per_block,115
+zdec,cell_area_um2,12167
+zdec,core_area_um2,204753
+zdec,die_area_um2,204800
+zdec,excepted_endpoints,245
+zdec,exceptions,15
+zdec,hold_slack_ns,0.006169
+zdec,max_delays_ns,10.952
+zdec,period_ns,0.952
+zdec,power_mw,194.463
+zdec,setup_slack_ns,0.109232
+zdec,synth_cells,56460
+zdec,timed_endpoints,67434
+zdec,wire_length_um,731413
 zdec_lane,bench_cycles_per_block,115
 zdec_lane,cell_area_um2,4588.98
 zdec_lane,core_area_um2,9841.06
