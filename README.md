@@ -125,7 +125,7 @@ Open:
   them (macro area, read time, power) is an estimate.
 - Sign-off DRC samples windows of the die (36 of 117 in the lane); only rule
   V0.M1.AUX.3 was also run over the whole lane.
-- The top's clock reaches its registers late (575 ps mean at SS), and with
-  extracted wires the lanes lead the top's registers by about 40 ps more than
-  the 190 ps planned. Flat timing shows the links with +129.0 ps of setup and
-  +21.1 ps of hold.
+- The top's clock reaches its registers late (575 ps mean at SS at the port
+  registers), and with extracted wires the lanes lead the top's registers by
+  about 35 ps more than the 190 ps planned. Flat timing shows the links with
+  +139.1 ps of setup and +17.7 ps of hold at worst.
