@@ -54,7 +54,7 @@ signoff: route handoff eco handoff-eco
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec_eco.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) flow-check port-clocks floorplan-check scan-sim vt-share xcheck flat-timing ir-sum eco-checks
+	$(MAKE) flow-check port-clocks floorplan-check scan-sim vt-share xcheck flat-timing ir-sum eco-checks eco-flat-timing
 
 clean:
 	rm -rf build/*

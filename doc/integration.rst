@@ -112,10 +112,13 @@ The ECO file has the same west edge line for line, and its wall reads:
      ...
      m_axis_tdata[511]   output     east  320.000  M6     554    197.072   0.032  0.069
 
-The wall pins are reached from inside the notch on M4 and M6. In the ECO's
-layout the notch's obstruction on those layers is pulled back 0.1 um from the
-wall, and ``make eco-notch-check`` fails on any wire of the engine that
-reaches into the notch.
+The wall pins are reached from inside the notch on M4 and M6, and they end
+at the wall itself. No other M4 or M6 shape of the engine comes within 72 nm
+of the wall (the wide-metal spacing to the notch), and no wire reaches into
+the notch: ``make eco-wall-check`` runs the router's checker along the wall
+on the DEF as written, and ``make eco-notch-check`` fails on any wire of the
+engine inside the notch. The DEF carries no obstruction of its own at the
+wall; the notch is the outline's.
 
 Supply
 ------

@@ -41,6 +41,23 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/stamps/gds.sha256
 eco-notch-check: $(ECO_BUILD)/final.def
 	$(PYTHON) eco/notch_wires.py $<
 
+# the router's check of the notch wall on the written DEF, whose outline makes the notch an obstruction
+# on every layer again (the stage routes with it pulled back on the pin layers)
+.PHONY: eco-wall-check
+eco-wall-check: $(ECO_BUILD)/final.def
+	FLOW_OUT=$(ECO_BUILD) FLOW_LANE_VIEWS=$(FLOW_LANE_VIEWS) WALL_DEF=$< \
+		openroad -exit -no_init eco/wall_drc.tcl > $(ECO_BUILD)/wall_drc.log 2>&1 \
+		|| { tail -n 5 $(ECO_BUILD)/wall_drc.log; exit 1; }
+	@grep '^wall check' $(ECO_BUILD)/wall_drc.log
+
+# flat timing of the revision: its top with every lane's netlist and parasitics, against its own
+# constraints by mode
+.PHONY: eco-flat-timing
+eco-flat-timing: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory -o $(ECO_BUILD)/final.v -o $(ECO_BUILD)/final.spef flat-timing \
+		FLAT_TOP_NETLIST=$(ECO_BUILD)/final.v FLAT_TOP_SPEF=$(ECO_BUILD)/final.spef \
+		FLAT_SDC_PREFIX=constraints/zdec_eco_ FLAT_BUILD=$(CHECK_BUILD)/flat_eco
+
 # hand-off views of the revision, as the base's: GDS, abstract, Liberty a corner, netlist, parasitics and
 # constraints by mode
 ECO_HANDOFF := $(FLOW_BUILD)/handoff_eco
@@ -78,20 +95,46 @@ $(ECO_HANDOFF)/zdec_%.sdc: constraints/zdec_eco_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the project's checks on the revision: its flow reports, pins, scan shift, port clocks and
-# equivalence, run through a folder in which the revision stands as the top; the layouts there are
-# taken as built, never remade
-ECO_VIEW := $(FLOW_BUILD)/eco_view
-ECO_VIEW_BUILT := $(foreach level,zdec zdec_lane,$(foreach file,final.def final.v final.odb final.spef,-o $(ECO_VIEW)/$(level)/$(file)))
+# the project's checks on the revision: its flow reports, pins, the notch wall, scan shift, equivalence
+# and port clocks, each on the revision's files by name, so that no layout is remade for them
+ECO_CHECKS := $(CHECK_BUILD)/eco_checks
+ECO_EQUIV := $(ECO_CHECKS)/equiv
+
+$(ECO_CHECKS)/scan_sim/scan_tb.f: $(ECO_BUILD)/final.def $(FLOW_BUILD)/zdec_lane/final.def $(SCAN_BENCH)
+	$(PYTHON) scripts/gen_scan_tb.py --top zdec --netlist $(ECO_BUILD)/final.v \
+		--chains $(ECO_BUILD)/reports/scan_chains.txt \
+		--lane-netlist $(FLOW_BUILD)/zdec_lane/final.v \
+		--lane-chains $(FLOW_BUILD)/zdec_lane/reports/scan_chains.txt --macros $(FLOW_MACROS) --out $(@D)
+
+# the reference is the base's, from the frozen RTL; the netlist is the revision's, less the scan outputs,
+# with the base's synthesis stages as hints
+$(ECO_EQUIV)/in/ref.v: $(EQUIV_TOP)/in/ref.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $<.boxes $@.boxes
+
+$(ECO_EQUIV)/in/net.v: $(ECO_BUILD)/final.def tools/equiv/drop_ports.py
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	cp -r $(FLOW_BUILD)/zdec/synth/stages $(@D)/stages
+	$(PYTHON) tools/equiv/drop_ports.py --top zdec --port scan_out $(ECO_BUILD)/final.v $@
+
+$(ECO_EQUIV)/job.yaml: tools/equiv/zdec.yaml
+	@mkdir -p $(@D)
+	@$(call equiv_job,$<,$@)
+
+$(ECO_BUILD)/reports/port_clocks_ss.txt $(ECO_BUILD)/reports/port_clocks_ff.txt &: $(ECO_BUILD)/final.def \
+		scripts/port_clocks.tcl
+	$(call layout_script,$(eco_env) PORT_CLOCKS_LEVEL=zdec PORT_CLOCKS_CORNER=ss,scripts/port_clocks.tcl,$(ECO_BUILD)/port_clocks_ss.log)
+	$(call layout_script,$(eco_env) PORT_CLOCKS_LEVEL=zdec PORT_CLOCKS_CORNER=ff,scripts/port_clocks.tcl,$(ECO_BUILD)/port_clocks_ff.log)
 
 .PHONY: eco-checks
-eco-checks: $(ECO_BUILD)/final.def $(FLOW_BUILD)/zdec_lane/final.def
+eco-checks: $(ECO_BUILD)/final.def $(FLOW_BUILD)/zdec_lane/final.def $(ECO_CHECKS)/scan_sim/scan_tb.f \
+		$(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/in/net.v $(ECO_EQUIV)/job.yaml $(ECO_BUILD)/reports/port_clocks_ss.txt
 	$(PYTHON) scripts/check_flow.py --pending signoff/pending zdec_eco=$(ECO_BUILD)/reports/final.checks.txt
 	$(PYTHON) scripts/check_floorplan.py zdec --def $(ECO_BUILD)/final.def --pins $(ECO_PINS) --only pin-order
 	$(PYTHON) eco/notch_wires.py $(ECO_BUILD)/final.def
-	@mkdir -p $(ECO_VIEW)
-	ln -sfn $(abspath $(ECO_BUILD)) $(ECO_VIEW)/zdec
-	ln -sfn $(abspath $(FLOW_BUILD)/zdec_lane) $(ECO_VIEW)/zdec_lane
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_VIEW) CHECK_BUILD=$(ECO_VIEW)/checks $(ECO_VIEW_BUILT) \
-		scan-sim-top equiv-top $(ECO_VIEW)/zdec/reports/port_clocks_ss.txt
+	$(MAKE) --no-print-directory eco-wall-check
+	@$(call scan_shift,$(ECO_CHECKS)/scan_sim)
+	@$(call equiv_run,$(ECO_EQUIV))
 	@for report in $(ECO_BUILD)/reports/port_clocks_ss.txt $(ECO_BUILD)/reports/port_clocks_ff.txt; do echo "$$report"; cat "$$report"; done

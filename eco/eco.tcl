@@ -20,7 +20,7 @@ puts "start cells [dict size $start]"
 
 global_route -start_incremental
 place_revision_pins $eco_pin_order
-clear_notch_at_pins $notch_clearance
+guard_notch_wall $notch_clearance
 global_route -end_incremental
 estimate_parasitics -global_routing
 corner_summary eco_pins
@@ -56,6 +56,7 @@ close $file
 if {$violations > 0} {
   error "detailed route left $violations violations, see $out/reports/route_drc.rpt"
 }
+remove_notch_guards
 
 finish_layout
 write_eco_counts $start $out/reports/eco_counts.txt

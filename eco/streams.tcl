@@ -208,12 +208,19 @@ proc write_eco_counts {start path} {
   close $file
 }
 
-# the notch's routing obstructions on the pin layers are pulled back from the pins that touch them,
-# because the router takes a pin that abuts an obstruction for a short; only the pin layers move, so no
-# cut and no wire across the wall can reach into the notch
-proc clear_notch_at_pins {clearance} {
+# The die's outline makes an obstruction of the notch on every layer, and the wall pins touch it. The
+# router takes a pin that abuts an obstruction for a short, so on the pin layers (M4, M6) the router is
+# given the notch pulled back from the wall instead. Sign-off reads the outline's obstruction at the wall
+# itself, and that is wide metal: no other shape of these layers may come within the wide spacing (72 nm)
+# of it. While the router runs, every free track of a pin layer along the wall therefore carries a short
+# guard as long as that layer's pins, so that no wire ends nearer the wall than the guard's end-of-line
+# spacing. Cut layers and M5 and M7 keep the outline's obstruction, so no via and no vertical wire can
+# enter the notch. remove_notch_guards takes the pulled-back notch and the guards away after routing;
+# the DEF carries the outline alone.
+proc guard_notch_wall {clearance} {
   set block [ord::get_db_block]
-  set step [expr {round($clearance * [$block getDbUnitsPerMicron])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round($clearance * $dbu)}]
   set pin_boxes {}
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -222,24 +229,62 @@ proc clear_notch_at_pins {clearance} {
       }
     }
   }
+  set ::notch_guards {}
   set cleared 0
+  set guards 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     set layer [$box getTechLayer]
     lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-    set touched 0
+    # the wall pins of this layer: those whose east end touches the obstruction's west edge
+    set wall {}
     foreach pin $pin_boxes {
       lassign $pin name px1 py1 px2 py2
       if {$name eq [$layer getName] && $px2 == $x1 && $py1 < $y2 && $py2 > $y1} {
-        set touched 1
-        break
+        lappend wall [list $px1 $py1 $px2 $py2]
       }
     }
-    if {$touched} {
-      odb::dbObstruction_destroy $obstruction
-      odb::dbObstruction_create $block $layer [expr {$x1 + $step}] $y1 $x2 $y2
-      incr cleared
+    if {$wall eq {}} {
+      continue
+    }
+    odb::dbObstruction_destroy $obstruction
+    lappend ::notch_guards [odb::dbObstruction_create $block $layer [expr {$x1 + $step}] $y1 $x2 $y2]
+    incr cleared
+    # guards on the free tracks from one pitch below the notch to its top, as deep as the layer's
+    # deepest wall pin, with the same ends, so that neither side's end-of-line rule sees the other
+    set depth_from [tcl::mathfunc::min {*}[lmap pin $wall { lindex $pin 0 }]]
+    set width [$layer getWidth]
+    set grid [$block findTrackGrid $layer]
+    foreach y [$grid getGridY] {
+      set gy1 [expr {$y - $width / 2}]
+      set gy2 [expr {$gy1 + $width}]
+      if {$gy2 < $y1 - [$layer getPitch] || $gy1 > $y2} {
+        continue
+      }
+      set free 1
+      foreach pin $wall {
+        lassign $pin px1 py1 px2 py2
+        if {$py1 < $gy2 && $py2 > $gy1} {
+          set free 0
+          break
+        }
+      }
+      # a track wholly below the notch also reaches the pulled-back notch, because the outline's corner
+      # stands at the wall itself, and a wire there may not run on below the notch's south edge
+      set guard_to [expr {$gy2 <= $y1 ? $x1 + $step : $x1}]
+      if {$free} {
+        lappend ::notch_guards [odb::dbObstruction_create $block $layer $depth_from $gy1 $guard_to $gy2]
+        incr guards
+      }
     }
   }
-  puts "notch obstructions pulled back from pins: $cleared"
+  puts "notch obstructions pulled back from pins: $cleared; guards on free tracks at the wall: $guards"
+}
+
+proc remove_notch_guards {} {
+  foreach obstruction $::notch_guards {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "notch guards removed: [llength $::notch_guards]"
+  set ::notch_guards {}
 }

@@ -73,6 +73,7 @@ FLAT_TOP_SPEF ?= $(FLOW_BUILD)/zdec/final.spef
 FLAT_LANE_NETLIST ?= $(FLOW_BUILD)/zdec_lane/final.v
 FLAT_LANE_SPEF ?= $(FLOW_BUILD)/zdec_lane/final.spef
 FLAT_PENDING ?= signoff/pending
+FLAT_SDC_PREFIX ?= constraints/zdec_
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner)/summary.txt))
@@ -88,7 +89,8 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LA
 	    echo "flat timing $$mode $$corner"; \
 	    $(call flat_timer,FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$out FLAT_PLACED_TOP=0 \
 	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	      FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_MACROS=$(FLOW_MACROS),$$out/flat.log) \
+	      FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_MACROS=$(FLOW_MACROS) \
+	      FLAT_SDC=$(FLAT_SDC_PREFIX)$$mode.sdc,$$out/flat.log) \
 	      || status=1; \
 	  done; \
 	done; \

@@ -19,8 +19,9 @@ Stage
 1. The fill is removed, and the start's cells and places are recorded.
 2. The pins are placed from the pin-order file, and the wires of the 554 nets
    whose pins moved are removed. The notch's obstructions on M4 and M6 are
-   pulled back 0.1 um from the wall (see below). An incremental global route
-   then prices the new wires.
+   pulled back 0.1 um from the wall, and the free tracks along the wall get
+   guards (see below). An incremental global route then prices the new
+   wires.
 3. The 1,317 buffers between the output registers and their old pins are
    removed.
 4. Every cell and net outside the cones of the two streams is held
@@ -39,19 +40,52 @@ order and ``reports/scan_chains.txt`` is the base's.
 The notch at the wall
 ---------------------
 
+The die is an L, and any reader of the DEF makes the notch an obstruction on
+every layer from the outline. The wall pins touch it.
+
 The first detailed route ended with 1,108 violations, a short and an
 end-of-line spacing for every wall pin, all against the notch's routing
-obstruction, which the wall pins touch. The router took them for faults that
-no wire can mend.
+obstruction. The router took them for faults that no wire can mend. The
+router's check on the same database gave 1,108 with the notch's obstructions
+and 0 with those on routing and cut layers removed. The stage therefore gives
+the router the notch pulled back by 0.1 um on the layers of the pins that
+touch it (M4 and M6). Cut layers and M5 and M7 keep it, so no via and no
+vertical wire can enter the notch.
 
-The router's check on the same database gave 1,108 with the notch's
-obstructions and 0 with those on routing and cut layers removed. The stage
-therefore pulls the obstruction back by 0.1 um on the layers of the pins
-that touch it (M4 and M6). Cut layers and M5 and M7 keep it, so no via and
-no vertical wire can enter the notch. ``make eco-notch-check``
-(``eco/notch_wires.py``) fails on any signal wire of the final DEF that
-reaches into the notch, wire ends included. It passes on the ECO's DEF and
-failed on a copy with one M4 wire end moved 0.1 um into the notch.
+That alone left the revision failing sign-off's routing check: 18 M4 and 36
+M6 spacing markers at the wall, y = 160 to 197 um. The outline's obstruction
+is wide metal, and the technology LEF's spacing table keeps any M4 or M6
+shape 72 nm from wide metal. With the notch pulled back, the router had let
+wires on the free tracks between wall pins end 39 nm from the wall (for
+example ``m_axis_tdata[122]``, an M4 jog at y = 171.036 um ending at
+x = 319.961 um), and one wire pass 40 nm below the notch's corner.
+
+The stage (``guard_notch_wall`` in ``eco/streams.tcl``) now also puts a guard
+on every free M4 and M6 track along the wall while the router runs: an
+obstruction of the track's width, as long as that layer's wall pins, with
+the same ends, so that neither the guard's nor the pin's end-of-line rule
+sees the other. The end-to-end spacing (40 nm) to a guard keeps a wire's end
+at least 112 nm from the wall (M4) and 109 nm (M6), above the 72 nm the
+outline's obstruction asks. A track wholly below the notch gets a guard that
+reaches the pulled-back notch, so no wire runs on under the notch's south
+edge there. After detailed routing the guards and the pulled-back notch are
+removed, so the DEF carries the outline alone. The guards held 5,282 tracks
+on the signed-off base.
+
+``make eco-wall-check`` (``eco/wall_drc.tcl``, in openroad) reads the
+written DEF with the LEFs, so that the outline gives the notch's obstruction
+back on every layer, and runs the router's checker on a strip 1 um either
+side of the wall, from 1 um below the notch to its top. The checker works in
+tiles of the global-routing grid and reports false markers at their edges:
+on the DEF's own grid (0.57 um) it gave four markers between two wall nets
+that no coarser grid shows, so the strip is checked on a 2 um grid. The
+check failed on the earlier layout with 54 markers, the same count as
+sign-off's, and passes on the new one with 0.
+
+``make eco-notch-check`` (``eco/notch_wires.py``) fails on any signal wire of
+the final DEF that reaches into the notch, wire ends included. It passes on
+the ECO's DEF and failed on a copy with one M4 wire end moved 0.1 um into the
+notch.
 
 Results
 -------
