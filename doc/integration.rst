@@ -195,8 +195,9 @@ FF      ``clk``   1,846      324.6 / 9.5
 FF      ``pclk``  22         52.5 / 0.7
 ======  ========  =========  ===================
 
-The ECO revision keeps the tree. On its own layout and extraction the same
-script reads 485.6 / 21.0 ps at SS and 328.8 / 12.5 ps at FF.
+The ECO revision keeps the tree. On its own layout and extraction (commit
+8ec66d3) the same script reads 487.0 / 20.7 ps at SS and 329.9 / 12.5 ps at
+FF.
 
 Resets
 ------
@@ -206,6 +207,18 @@ low, asynchronous, and synchronized inside in assertion and release.
 ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``presetn`` for at
 least 4 ``pclk`` cycles, for the reasons given in the Kalispell-ZDEC
 interface (Resets).
+
+Known weakness at power-on (open in both revisions): each reset also
+asserts through its two synchronizing flip-flops, so for the first two
+``pclk`` edges after power-on the APB side runs on its power-on state. If
+the core leaves reset in that time, it can take a settings word of that
+state as its settings, and the first blocks decode with a random MINEXP
+until the APB side's reset values arrive (run record ECO revision, The
+gate-level failure). Until the design is mended, hold ``rst_n`` low at
+power-on until ``presetn`` has been low for at least three ``pclk`` cycles
+with ``pclk`` running. After power-on both sides hold known state, so a later
+reset, in any order, does not open this window (by reasoning from the RTL;
+the bench's reset runs pass on the RTL and on the base's netlist).
 
 Port budgets
 ------------

@@ -29,9 +29,27 @@ east edge under the pin row). They stay unchecked by the deck.
 Top
 ---
 
-The top was drawn once, in its sign-off run (423 windows). The four further
-draws were started and stopped: each draw writes about 3.4 GB of window
-files, because every window holds the lanes' cells that it touches, and two
-draws running beside the sign-off runs filled the disk and ended every run on
-the machine. They were not run again in this pass, so the top's DRC rests on
-one draw of about a quarter of the windows inside the outline.
+The top was drawn first in its sign-off run (423 windows). Four further draws
+were started in an earlier pass and stopped: each draw writes about 3.4 GB of
+window files, because every window holds the lanes' cells that it touches,
+and two draws running beside the sign-off runs filled the disk and ended
+every run on the machine.
+
+The draws were then run one at a time, each alone on the disk's spare room,
+on the base's layout of commit d441cfd (``signoff run signoff/zdec.toml
+--only drc --seed N -j 4``, about 48 minutes each beside other runs). Seeds 1
+and 2 both passed, with no marker outside the rules that stock blocks break
+too. ``scripts/drc_windows.py`` over the three draws::
+
+    build/signoff/zdec/drc: 380 windows located, 43 without a via
+    build/drcseed/top_s1/drc: 375 windows located, 48 without a via
+    build/drcseed/top_s2/drc: 372 windows located, 51 without a via
+    die 640.000 x 320.023 um: 64 x 33 windows of 10.000 x 9.698 um
+    drawn 622 of 2112 windows (29.5%)
+    drawn 622 of the 1600 windows inside the outline (38.9%)
+
+A drawn window without a via cannot be located and is not counted, so the
+share is a lower bound. Each further draw added about 100 new windows: the draws
+overlap, so covering every window this way would take many more draws than
+the time a draw takes allows in one pass. The top's DRC therefore still rests
+on a sample, now of about two fifths of the windows inside the outline.

@@ -252,10 +252,105 @@ signoff/zdec_eco.toml -j 10 --record``::
    * - IR drop; power
      - 1.23%; 192.6 mW
 
-The routing check's markers lie where the wall pins meet the notch, between
-y = 171 and 176 um: the stage pulls the notch's obstruction back 0.1 um so
-that its own router and check are clean, but the sign-off command's checker
-still reads the obstruction there. The cause was not traced in this pass, so
-the revision is not signed off and no row is listed in ``signoff/pending``.
-DRC drew 423 of 2,112 windows once and found no marker outside the rules
-that stock blocks break too.
+The routing check's markers lay where the wall pins meet the notch, between
+y = 160 and 197 um. Their cause and the cure are given under The notch at the
+wall: the stage now guards the free tracks along the wall while it routes.
+DRC drew 423 of 2,112 windows once and found no marker outside the rules that
+stock blocks break too.
+
+From a clean checkout (commit 8ec66d3)
+--------------------------------------
+
+A clean clone of commit 8ec66d3, with an empty build folder, ran ``make
+signoff`` once: it rebuilt both levels, the revision and the hand-off views,
+and ran the sign-off command with ``--record`` on the lane, the base and the
+revision. The lane (27 checks) and the base (29 checks) passed with the same
+figures as their recorded runs. The revision's run::
+
+    PASS  frozen       7 of 7 items passed, 348 s
+    FAIL  gatesim      22 of 24 items passed, 458 s
+            fail final/test=both_resets,seed=7: fails from seed3: BENCH FAIL block f5470029 lane 0 beat 0:
+                 error flag 1, expected 0 (at 259.420 ns, clk cycle 273)
+            fail final/test=both_resets,seed=12: fails from seed3: BENCH FAIL block c14f6988 lane 0 value 0:
+                 got 0000000000000000, expected 3c725c0000000000 (at 253.708 ns, clk cycle 267)
+    PASS  slack        36 of 36 items passed, 1077 s
+    PASS  drc          3 of 3 items passed, 2319 s
+    PASS  ir           2 of 2 items passed, 2336 s
+    PASS  routing      6 of 6 items passed, 2664 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL zdec_eco (not signed off): 29 passed; failed: gatesim
+
+``make signoff`` stopped there, so the project's own checks did not run in
+that checkout. They were run on the same layouts in the working checkout:
+``make eco-checks`` (flow, pin order, notch, wall, scan shift through 36
+chains, equivalence EQUIVALENT, port registers 487.0 / 20.7 ps mean / spread
+at SS) and ``make eco-flat-timing`` (func SS setup +15.8 ps, FF hold +4.8 ps,
+both inside a lane) passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (clean-checkout run of 8ec66d3)
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +17.2 / +104.9 / +148.0 ps
+   * - hold slack, func, SS / TT / FF
+     - +23.0 / +13.2 / +7.6 ps
+   * - setup slack, shift, SS; hold, FF
+     - +329.2 ps; +7.6 ps
+   * - cells added, moved (``eco_cells``)
+     - 750, 502: 1,252 against 5,726 (8% of 71,587), 1.75%
+   * - cells removed, resized; nets rerouted
+     - 860, 1,877; 4,547
+   * - clock latency, skew, port skew (SS)
+     - 478.1, 18.4, 8.7 ps
+   * - IR drop; power
+     - 1.23%; 192.6 mW
+
+The gate-level failure
+----------------------
+
+Both failures start from the third random state, and both runs pass from the
+other two and from all ones; the base's netlist passes all 24. The failure was
+repeated with the command's own bench binary and command line, and traced
+with monitors bound into the bench (not committed):
+
+- The first block of the run reaches lane 0 with a header whose MINEXP field
+  is 0x4E3, a value that no register write gave; the base's run of the same
+  test carries the reset value 0xBCE (-1074). The lane flags the block as an
+  error (the second failure, from the same start, is a wrong value).
+- The core's settings receiver loaded that word about 3 ns after the core
+  left reset (20.9 ns), 60 ns before ``presetn`` was released.
+- The word came from the APB side before its reset had acted. ``presetn`` is
+  low from power-on, but its synchronizer, like every reset of the design,
+  asserts through two plain flip-flops. For the first two ``pclk`` edges the
+  APB side's reset is therefore whatever those flip-flops power up with. From
+  this random start the second edge (19 ns) saw the reset released, a request
+  idle and a send pending, so the settings sender started a handshake and
+  loaded ``settings_word`` from the APB registers, which held their power-on
+  values too. The core had left reset at 18 ns, saw the request rise, took
+  the word and raised ``s_axis_tready``. The APB side's reset acted at the
+  third edge and later sent the reset values as an ordinary update, which the
+  core applies from the next chunk header, so only the blocks taken before
+  then carry the random settings.
+
+This is a weakness of the design, not of the revision: the base has the same
+RTL and the same reset synchronizers, and passes only because its random
+starts do not meet the window. It needs the core to leave reset before the
+APB side's reset has acted, which the bench's power-on reset gives (``rst_n``
+released after 16 ``clk`` cycles, ``presetn`` after about six ``pclk``
+cycles) and which the interface's Resets section allows ("in any order and
+with any overlap").
+
+Tried and not landed: an asynchronous assertion in ``zdec_reset_sync`` (the
+domain is in reset as soon as its input falls; release still through two
+flip-flops). With it the RTL benches, the four-state bench and the reset
+check passed, and the rebuilt base passed the flow, floorplan, scan, SLVT,
+equivalence and flat-timing checks. But the base's placement came out
+different, its output registers farther from the wall, and the revision's
+stage then left the output stream's paths 150 ps short at SS
+(``m_axis_tdata`` from ``u_collect.u_output_slice`` to the wall), which more
+rounds of the same setup repair did not mend. Closing that needs the output
+registers moved toward the wall and joined to clock leaves there, which the
+revision's rules allow and the stage does not yet do. The RTL freeze is therefore kept,
+and the revision is not signed off.

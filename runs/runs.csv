@@ -12,3 +12,4 @@ lane_utilization,zdec_lane,final,29.6 (flow) / 37.0 (sign-off),0,4.8 (FF flow) /
 top_clock_repair,zdec,final,102.2 (flow),0,8.1 (FF),0 (repaired route),0 (router),not reported,465df62
 top_grid,zdec,final,94.4 (flow),0,7.7 (FF),2 (repaired route),0 (router),not reported,a30506c
 eco,zdec_eco,final,20.3 (flow),0,7.7 (FF),not reported (incremental),0 (router),not reported,1fa9e3d
+eco_wall_guard,zdec_eco,final,17.2 (sign-off; flow 19.4),0,7.6 (FF sign-off),not reported (incremental),0 (router); 0 at the wall (wall check); sign-off routing pass,11155.3,8ec66d3

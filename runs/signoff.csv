@@ -14,20 +14,20 @@ zdec,synth_cells,56460
 zdec,timed_endpoints,67434
 zdec,wire_length_um,784922
 zdec_eco,bench_cycles_per_block,115
-zdec_eco,cell_area_um2,11153.5
+zdec_eco,cell_area_um2,11155.3
 zdec_eco,core_area_um2,126135
 zdec_eco,die_area_um2,204800
-zdec_eco,eco_cells,1254
+zdec_eco,eco_cells,1252
 zdec_eco,excepted_endpoints,245
 zdec_eco,exceptions,15
-zdec_eco,hold_slack_ns,0.007668
+zdec_eco,hold_slack_ns,0.007607
 zdec_eco,max_delays_ns,10.952
 zdec_eco,period_ns,0.952
-zdec_eco,power_mw,192.551
-zdec_eco,setup_slack_ns,0.016981
+zdec_eco,power_mw,192.554
+zdec_eco,setup_slack_ns,0.017218
 zdec_eco,synth_cells,56460
 zdec_eco,timed_endpoints,67434
-zdec_eco,wire_length_um,874354
+zdec_eco,wire_length_um,874171
 zdec_lane,bench_cycles_per_block,115
 zdec_lane,cell_area_um2,4549.25
 zdec_lane,core_area_um2,10323.3

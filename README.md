@@ -9,7 +9,8 @@ clock sets the tolerance and reads the counters. Each lane is hardened once
 and placed eight times. The engine ships in two revisions: the base, and an
 ECO revision with the output stream on the notch's west wall and longer
 stream budgets. The lane and the base are signed off (SIGNOFF PASS); the ECO
-revision is not yet (see Closed and open).
+revision is not: its gate-level runs found a power-on weakness of the design
+(see Closed and open), and release 1.0 is not declared.
 
 ![routed top](doc/images/zdec_routed_small.png)
 
@@ -24,34 +25,36 @@ sign-off configuration in `signoff/`, and the run records in `runs/`.
 
 ## Targets and results
 
-Figures come from the layouts of commit d441cfd (RTL unchanged since
-bd66de5) and from the runs in the last column, which are recorded in `runs/`.
-The sign-off runs were made in this checkout on layouts built by `make route`
-and `make eco`; a clean checkout rebuilds them bit for bit
-(a clean clone of commit f33169b gave the same DEF, netlist and SPEF of
-the lane, the base and the ECO revision, and the same lane GDS geometry).
+Figures come from the runs in the last column, which are recorded in
+`runs/` (RTL unchanged since bd66de5). The lane's and the base's come from
+their recorded runs on the layouts of commit d441cfd; a clean checkout of
+commit 8ec66d3 ran `make signoff` in one go and its sign-off runs of the lane
+and the base gave the same figures. The ECO revision's come from that
+clean-checkout run of 8ec66d3, and its own checks (`make eco-checks`, `make
+eco-flat-timing`) from the same layouts in the working checkout, because
+`make signoff` stopped at the revision's failing run (`runs/eco.rst`).
 
 | target | specification | lane | base | ECO revision | run |
 |---|---|---|---|---|---|
-| setup, functional mode (SS / TT / FF) | 952 ps with 5% OCV and 30 ps uncertainty | +37.0 / +222.0 / +264.7 ps | +98.3 / +233.4 / +291.1 ps | +17.0 / +110.6 / +153.9 ps | sign-off |
-| hold, functional mode (SS / TT / FF) | no violation, 8 ps uncertainty | +25.0 / +14.3 / +4.7 ps | +23.1 / +13.1 / +7.6 ps | +23.0 / +13.2 / +7.7 ps | sign-off |
-| scan shift, setup at SS / hold at FF | 10 ns | +5,220.1 / +4.7 ps | +329.4 / +7.6 ps | +329.1 / +7.7 ps | sign-off |
-| flat timing, top with every lane | as above | | func setup +29.6 ps at SS and hold +4.8 ps at FF, both inside a lane; links +243.4 / +10.3 ps | not run | `make flat-timing` |
+| setup, functional mode (SS / TT / FF) | 952 ps with 5% OCV and 30 ps uncertainty | +37.0 / +222.0 / +264.7 ps | +98.3 / +233.4 / +291.1 ps | +17.2 / +104.9 / +148.0 ps | sign-off |
+| hold, functional mode (SS / TT / FF) | no violation, 8 ps uncertainty | +25.0 / +14.3 / +4.7 ps | +23.1 / +13.1 / +7.6 ps | +23.0 / +13.2 / +7.6 ps | sign-off |
+| scan shift, setup at SS / hold at FF | 10 ns | +5,220.1 / +4.7 ps | +329.4 / +7.6 ps | +329.2 / +7.6 ps | sign-off |
+| flat timing, top with every lane | as above | | func setup +29.6 ps at SS and hold +4.8 ps at FF, both inside a lane; links +243.4 / +10.3 ps | func setup +15.8 ps at SS (a stream path of the top), hold +4.8 ps at FF (inside a lane); links +238.3 / +10.8 ps | `make flat-timing`, `make eco-flat-timing` |
 | port budgets | base: input stream 360 ps, output stream 380 ps; ECO: 480 and 520 ps | 524 ps a link port | met at every corner | 480 and 520 ps met at every corner | sign-off |
 | throughput | at most 160 cycles a block a lane | 115 cycles a block (bench workload), the same on the ECO's netlist | | | sign-off bench and gatesim |
 | lanes | 5 to 8 | 8 | | | `runs/first_synthesis.rst` |
-| placed cells | about 310,000 | 26,224 a lane | 71,587 of the top's own; 281,379 in all | 71,483 | sign-off `placed_cells` |
+| placed cells | about 310,000 | 26,224 a lane | 71,587 of the top's own; 281,379 in all | 71,477 | sign-off `placed_cells` |
 | partition utilization | 60% (cells, taps and macros over the core) | 60.40% routed, 59.25% placed | | | lane sign-off, `make floorplan-check` |
 | channels between partitions | at most 12 um | | 11.66 um at most | | `make floorplan-check` |
 | SLVT share | at most 28% | 6.40% | 3.00%; 5.53% of the whole design | | `make vt-share` |
 | static IR drop | 2% a rail over both levels (top 1.5%, lane 0.5%) | 0.30% | 1.23% VDD, 1.17% VSS; summed with the lane at most 1.46% a rail | 1.23% VDD | sign-off, `make ir-sum` |
-| clock at the top's registers (SS) | port registers within 30 ps of the mean | 183.1 ps latency, 24.0 ps skew, 9.4 ps port skew | 469.6 ps latency (554.0 before), 15.6 ps skew, 7.3 ps port skew | 476.0 ps latency, 18.4 ps skew, 8.7 ps port skew | sign-off, `runs/top_clock.rst` |
+| clock at the top's registers (SS) | port registers within 30 ps of the mean | 183.1 ps latency, 24.0 ps skew, 9.4 ps port skew | 469.6 ps latency (554.0 before), 15.6 ps skew, 7.3 ps port skew | 478.1 ps latency, 18.4 ps skew, 8.7 ps port skew | sign-off, `runs/top_clock.rst` |
 | lane clock lead | each lane pin leads the top's registers by the lane's insertion delay (166.1 ps at SS) | | within -5.4 to +1.4 ps at SS, -4.1 to +9.7 ps at FF | | `make port-clocks` |
 | power on the workload (TT) | none | 19.57 mW | 191.4 mW | 192.6 mW | sign-off |
 | outline | L in a 2:1 rectangle, NE quarter left out, die area at most 204,800 um2 | 87.696 x 122.85 um | 640 x 320 um less the notch, 153,600 um2 (204,800 um2 bounding) | the same | sign-off `goals`, specification (Floorplan) |
-| ECO count | at most 8% of the base top's 71,587 cells added or moved (5,726) | | | 769 added and 485 moved, 1,254 (1.75%) | ECO sign-off `frozen`, `goals` |
-| DRC windows drawn | every window | 99 of 117 in 24 draws | 423 of 2,112 in one draw | 423 of 2,112 in one draw | `runs/drc_windows.rst` |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: routing (54 spacing markers at the wall pins), every other check passes | `runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst`, `runs/eco.rst` |
+| ECO count | at most 8% of the base top's 71,587 cells added or moved (5,726) | | | 750 added and 502 moved, 1,252 (1.75%) | ECO sign-off `frozen`, `goals` |
+| DRC windows drawn | every window | 99 of 117 in 24 draws | 622 of the 1,600 inside the outline in three draws | 423 of 2,112 in one draw | `runs/drc_windows.rst` |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: gatesim, 2 of 24 runs from one random start (a power-on weakness of the design, below); routing and the other 28 checks pass | `runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst`, `runs/eco.rst` |
 
 ## Test command
 
@@ -71,7 +74,8 @@ fault or negative slack of a routed level that `signoff/pending` does not list
 every scan chain at gate level, counts the SLVT share and proves each routed
 netlist equal to its RTL. Last, it makes the ECO revision on the routed base
 and runs the same checks on it (`make eco-checks`: flow, pin order, notch,
-scan shift, port clocks, equivalence). `.ci/run` installs the packages it
+the router's check along the notch wall, scan shift, port clocks,
+equivalence). `.ci/run` installs the packages it
 needs and calls it.
 
 `make signoff` rebuilds every level and the ECO revision to GDS and the
@@ -79,8 +83,8 @@ hand-off views (`make handoff` and `make handoff-eco`: GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF and SDC), runs the sign-off command on the lane,
 the base and the ECO revision, and then the project's own checks: flow check,
 port clocks, floorplan, scan shift, SLVT share, four-state reset check, flat
-timing (`make flat-timing`), the summed IR drop (`make ir-sum`) and the ECO
-revision's checks. `make drc-seeds` draws further DRC windows with other
+timing (`make flat-timing`), the summed IR drop (`make ir-sum`), and the ECO
+revision's checks and flat timing (`make eco-checks`, `make eco-flat-timing`). `make drc-seeds` draws further DRC windows with other
 seeds, and `make drc-windows` counts the windows that all draws have covered.
 
 ## Tools
@@ -124,37 +128,53 @@ Closed:
 - The ECO revision is a stage on the routed base (`make eco`,
   `runs/eco.rst`): the output stream on the notch's west wall and the
   budgets of 480 and 520 ps, with the lanes, their places and the clock tree
-  frozen. Its netlist passes the bench with the same cycle counts, shifts
-  through all 36 chains and is proved equal to the RTL.
+  frozen. Its netlist runs the bench with the same cycle counts (from all
+  ones and from two of the three random starts; see Open for the third),
+  shifts through all 36 chains and is proved equal to the RTL.
+- The ECO revision's spacing markers at the wall: the first sign-off run of the
+  revision (recorded, layout of d441cfd) failed routing with 18 M4 and 36 M6
+  markers, wires ending 39 nm from the notch's obstruction where the wide
+  spacing is 72 nm. The stage now guards the free tracks along the wall while
+  it routes, `make eco-wall-check` runs the router's checker along the wall
+  on the written DEF (54 markers on the old layout, 0 now), and sign-off's
+  routing check passes.
 - The project's own checks pass on both revisions: flow, floorplan and
   pin-order checks, scan shift through every chain, SLVT share, port clocks,
   the four-state reset check (which now holds every reset register to a known
-  value), flat timing of the base, the summed IR drop, and equivalence.
+  value), flat timing of both revisions, the summed IR drop, and equivalence.
 - Hand-off views of both revisions: `make handoff` and `make handoff-eco`,
   with the abstract's obstructions cut to the L and to M1 to M7.
 
 Open:
 
-- The ECO revision is not signed off. Its full sign-off run (recorded) passes
-  29 checks, frozen, equivalence, gate-level runs, timing at every corner
-  and the ECO count among them, and fails `routing`: the router's checker
-  finds 18 M4 and 36 M6 spacing markers between wall pins of
-  `m_axis_tdata` (bits 122 to 191 and more, y = 171 to 176 um) and the
-  obstruction of the notch. The stage pulls the notch's obstruction back
-  0.1 um at the wall so that its own detailed route is clean (0 violations,
-  `eco-notch-check` passes), but the sign-off command's checker sees the
-  obstruction again. The cause was not traced in this pass, so no row was
-  added to `signoff/pending`.
-- Release 1.0 is not declared. A clean checkout's `make signoff` has not been
-  run in one go: the sign-off runs above were made in the working checkout on
-  the layouts that `make route` and `make eco` built, which a clean clone
-  rebuilds bit for bit (DEF, netlist, SPEF; GDS geometry).
+- The ECO revision is not signed off. The clean-checkout run of commit
+  8ec66d3 (recorded) passes 29 checks, routing, frozen, equivalence, timing
+  at every corner and the ECO count among them, and fails `gatesim`: two of
+  the 24 gate-level runs (`both_resets`, seeds 7 and 12) fail from the third
+  random start. The trace (`runs/eco.rst`, The gate-level failure) shows a
+  weakness of the design, not of the revision: each reset asserts through
+  two plain flip-flops, so for the first two `pclk` edges after power-on the
+  APB side runs on its power-on state. From that start it sent a settings
+  handshake with a random word, which the core, already out of reset, took as
+  its settings before `presetn` was released; the first blocks then decoded
+  with a random MINEXP. The base has the same RTL and passes only because its
+  random starts miss the window. A fix with asynchronous assertion in
+  `zdec_reset_sync` passed the RTL benches and the rebuilt base's own checks,
+  but moved the base's placement so that the revision's output paths missed
+  by 150 ps at SS, which the ECO stage cannot yet mend (it would need the
+  output registers moved to the wall). It was not landed: the RTL freeze
+  stands and the weakness stays open in both revisions.
+- Release 1.0 is not declared. A clean checkout of 8ec66d3 ran `make signoff`
+  in one go (build and hand-off views about 15 minutes, lane sign-off 9,
+  base 41, revision 45): the lane and the base passed with their recorded
+  figures, and the revision failed as above, so the project's own checks at
+  the end of `make signoff` did not run there.
 - DRC is sampled. The lane's 24 draws covered 99 of its 117 windows; the 18
   never drawn lie at its edges, 12 of them mostly over the SRAMs, which have
-  no layout. The top was drawn once (423 of 2,112 windows). Four more top
-  draws were started, but each writes about 3.4 GB of window files and they
-  filled the disk, so they were stopped and not run again
-  (`runs/drc_windows.rst`).
+  no layout. The base top's three draws (its sign-off run and seeds 1 and 2,
+  each about 48 minutes at four jobs) covered 622 of the 1,600 windows inside
+  the outline (38.9%), with no marker outside the rules that stock blocks
+  break too; the revision was drawn once (`runs/drc_windows.rst`).
 - Two mutants of the lane survive (`rtl/lane/zdec_lane_front.sv` lines 90 and
   91, the guard on taking the next block's header during the first readout
   row). Without the guard the next header is taken in the first readout
