@@ -346,11 +346,16 @@ Tried and not landed: an asynchronous assertion in ``zdec_reset_sync`` (the
 domain is in reset as soon as its input falls; release still through two
 flip-flops). With it the RTL benches, the four-state bench and the reset
 check passed, and the rebuilt base passed the flow, floorplan, scan, SLVT,
-equivalence and flat-timing checks. But the base's placement came out
-different, its output registers farther from the wall, and the revision's
-stage then left the output stream's paths 150 ps short at SS
-(``m_axis_tdata`` from ``u_collect.u_output_slice`` to the wall), which more
-rounds of the same setup repair did not mend. Closing that needs the output
-registers moved toward the wall and joined to clock leaves there, which the
-revision's rules allow and the stage does not yet do. The RTL freeze is therefore kept,
-and the revision is not signed off.
+equivalence and flat-timing checks. But the base's placement came out different, and
+the revision's stage then left the output stream 150 to 210 ps short at SS
+(from ``u_collect.u_output_slice`` to the wall pins, and from
+``m_axis_tready`` through the base's hold buffers to the slice's enables).
+The stage's setup repair reached +22 ps there, and the layout tool took it
+back (RSZ-9930) because it cost hold slack at a lane link register,
+``u_collect.g_lane[3].u_output_assembler.in_data[9]`` (-3.8 ps), which the
+held cells outside the stream cones keep hold repair from mending. Repair
+rounds, a free choice of setup moves, hold repair first and rebuilding the
+input pin's buffers all ended the same way. The fixed base's own sign-off run
+was stopped after its first 13 checks had passed (gatesim, crossings, rtl and
+equiv among them) to leave the machine to the clean-checkout CI run. The RTL
+freeze is therefore kept, and the revision is not signed off.

@@ -160,10 +160,11 @@ Open:
   with a random MINEXP. The base has the same RTL and passes only because its
   random starts miss the window. A fix with asynchronous assertion in
   `zdec_reset_sync` passed the RTL benches and the rebuilt base's own checks,
-  but moved the base's placement so that the revision's output paths missed
-  by 150 ps at SS, which the ECO stage cannot yet mend (it would need the
-  output registers moved to the wall). It was not landed: the RTL freeze
-  stands and the weakness stays open in both revisions.
+  but moved the base's placement, and on that base the ECO stage's setup repair
+  (+22 ps) was taken back by the layout tool for a hold miss at a lane link
+  register that the stage holds, leaving the output stream 150 to 210 ps
+  short at SS. It was not landed: the RTL freeze stands and the weakness
+  stays open in both revisions.
 - Release 1.0 is not declared. A clean checkout of 8ec66d3 ran `make signoff`
   in one go (build and hand-off views about 15 minutes, lane sign-off 9,
   base 41, revision 45): the lane and the base passed with their recorded
