@@ -37,19 +37,22 @@ every run on the machine.
 
 The draws were then run one at a time, each alone on the disk's spare room,
 on the base's layout of commit d441cfd (``signoff run signoff/zdec.toml
---only drc --seed N -j 4``, about 48 minutes each beside other runs). Seeds 1
-and 2 both passed, with no marker outside the rules that stock blocks break
-too. ``scripts/drc_windows.py`` over the three draws::
+--only drc --seed N``, 47 to 73 minutes each at three or four jobs beside
+other runs). Seeds 1, 2 and 3 all passed, with no marker outside the rules
+that stock blocks break too. ``scripts/drc_windows.py`` over the four
+draws::
 
     build/signoff/zdec/drc: 380 windows located, 43 without a via
     build/drcseed/top_s1/drc: 375 windows located, 48 without a via
     build/drcseed/top_s2/drc: 372 windows located, 51 without a via
+    build/drcseed/top_s3/drc: 375 window files fall on 374 windows
+    build/drcseed/top_s3/drc: 374 windows located, 48 without a via
     die 640.000 x 320.023 um: 64 x 33 windows of 10.000 x 9.698 um
-    drawn 622 of 2112 windows (29.5%)
-    drawn 622 of the 1600 windows inside the outline (38.9%)
+    drawn 716 of 2112 windows (33.9%)
+    drawn 716 of the 1600 windows inside the outline (44.8%)
 
 A drawn window without a via cannot be located and is not counted, so the
-share is a lower bound. Each further draw added about 100 new windows: the draws
+share is a lower bound. Each further draw added about 100 new windows (423, then 514, 622, 716): the draws
 overlap, so covering every window this way would take many more draws than
 the time a draw takes allows in one pass. The top's DRC therefore still rests
-on a sample, now of about two fifths of the windows inside the outline.
+on a sample, now of 45% of the windows inside the outline.

@@ -53,7 +53,7 @@ eco-flat-timing`) from the same layouts in the working checkout, because
 | power on the workload (TT) | none | 19.57 mW | 191.4 mW | 192.6 mW | sign-off |
 | outline | L in a 2:1 rectangle, NE quarter left out, die area at most 204,800 um2 | 87.696 x 122.85 um | 640 x 320 um less the notch, 153,600 um2 (204,800 um2 bounding) | the same | sign-off `goals`, specification (Floorplan) |
 | ECO count | at most 8% of the base top's 71,587 cells added or moved (5,726) | | | 750 added and 502 moved, 1,252 (1.75%) | ECO sign-off `frozen`, `goals` |
-| DRC windows drawn | every window | 99 of 117 in 24 draws | 622 of the 1,600 inside the outline in three draws | 423 of 2,112 in one draw | `runs/drc_windows.rst` |
+| DRC windows drawn | every window | 99 of 117 in 24 draws | 716 of the 1,600 inside the outline in four draws | 423 of 2,112 in one draw | `runs/drc_windows.rst` |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: gatesim, 2 of 24 runs from one random start (a power-on weakness of the design, below); routing and the other 28 checks pass | `runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst`, `runs/eco.rst` |
 
 ## Test command
@@ -172,10 +172,9 @@ Open:
   the end of `make signoff` did not run there.
 - DRC is sampled. The lane's 24 draws covered 99 of its 117 windows; the 18
   never drawn lie at its edges, 12 of them mostly over the SRAMs, which have
-  no layout. The base top's three draws (its sign-off run and seeds 1 and 2,
-  each about 48 minutes at four jobs) covered 622 of the 1,600 windows inside
-  the outline (38.9%), with no marker outside the rules that stock blocks
-  break too; the revision was drawn once (`runs/drc_windows.rst`).
+  no layout. The base top's four draws (its sign-off run and seeds 1 to 3,
+  47 to 73 minutes each) covered 716 of the 1,600 windows inside the outline
+  (44.8%), with no marker outside the rules that stock blocks break too; the revision was drawn once (`runs/drc_windows.rst`).
 - Two mutants of the lane survive (`rtl/lane/zdec_lane_front.sv` lines 90 and
   91, the guard on taking the next block's header during the first readout
   row). Without the guard the next header is taken in the first readout
