@@ -52,7 +52,9 @@ draws::
     drawn 716 of the 1600 windows inside the outline (44.8%)
 
 A drawn window without a via cannot be located and is not counted, so the
-share is a lower bound. Each further draw added about 100 new windows (423, then 514, 622, 716): the draws
-overlap, so covering every window this way would take many more draws than
-the time a draw takes allows in one pass. The top's DRC therefore still rests
-on a sample, now of 45% of the windows inside the outline.
+share is a lower bound. Each further draw added about 100 new windows (423,
+then 514, 622 and 716 in all): the draws overlap, so covering every window
+this way would take many more draws than one pass allows. The top's DRC
+therefore still rests on a sample, now of 45% of the windows inside the
+outline. The window files of seeds 1 and 2 were deleted after counting, for
+disk space; the counts above were made before that.
