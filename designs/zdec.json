@@ -34,7 +34,8 @@
     "rtl/top/zdec_output_slice.sv",
     "rtl/top/zdec_settings_receiver.sv",
     "rtl/top/zdec_settings_sender.sv",
-    "rtl/top/zdec_snapshot.sv"
+    "rtl/top/zdec_snapshot.sv",
+    "rtl/top/zdec_start_guard.sv"
   ],
   "inc": [],
   "clocks": [

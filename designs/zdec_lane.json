@@ -52,6 +52,7 @@
       "rtl/top/zdec_settings_receiver.sv",
       "rtl/top/zdec_settings_sender.sv",
       "rtl/top/zdec_snapshot.sv",
+      "rtl/top/zdec_start_guard.sv",
       "tb/zdec_tb.sv"
     ],
     "inc": [],

@@ -278,6 +278,23 @@ whatever the APB side requests, without loading or changing anything, and the
 registers that carry data across (the settings word and the counter snapshot)
 have no reset and change only while their handshake is idle.
 
+Until a synchronized reset has reached its domain, that domain runs on its
+power-on state: for the first two clock edges after power-on with the reset
+low. The core side of both handshakes only answers requests. A counter
+snapshot that the APB side requests from its power-on state only loads the
+snapshot register, which a read returns only after a request of its own, so
+what matters is the settings handshake. Its start is therefore
+also gated by a start guard: two flip-flops clocked by ``pclk`` that
+``presetn`` clears asynchronously and that release two edges after it rises.
+From the moment ``presetn`` is low, at power-on too, no settings handshake
+can start, so the core never loads a settings word from the APB side's
+power-on state. The guard holds back the whole start (request, word and
+pending flag alike), so a release one edge before or after the synchronized
+reset's only delays the first start. Its asynchronous assertion can meet a
+start in the same edge, which may then carry the previous settings word; the
+APB reset that follows sends the reset values as an ordinary update. Like
+the synchronizers, the guard's flip-flops are outside the scan chains.
+
 The minimum lengths in the interface document follow from this. The core
 reset needs two synchronizer cycles, the lanes' reset register and one cycle
 of reset at every flip-flop (4 cycles), doubled for margin. The APB reset needs

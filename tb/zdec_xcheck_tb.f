@@ -32,6 +32,7 @@ rtl/top/zdec_output_slice.sv
 rtl/top/zdec_settings_receiver.sv
 rtl/top/zdec_settings_sender.sv
 rtl/top/zdec_snapshot.sv
+rtl/top/zdec_start_guard.sv
 macros/sram2p_128x64.sv
 macros/sram2p_64x64.sv
 tb/models/ICGx2_ASAP7_75t_R.sv

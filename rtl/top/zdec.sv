@@ -33,6 +33,7 @@ module zdec #(
   logic core_reset_n;
   logic core_reset;
   logic apb_reset_n;
+  logic apb_start_allowed;
 
   zdec_reset_sync u_core_reset_sync (
     .clk        (clk),
@@ -44,6 +45,13 @@ module zdec #(
     .clk        (pclk),
     .reset_n_in (presetn),
     .reset_n    (apb_reset_n)
+  );
+
+  // the APB side starts no settings handshake while presetn is low, from power-on on
+  zdec_start_guard u_apb_start_guard (
+    .clk        (pclk),
+    .reset_n_in (presetn),
+    .allowed    (apb_start_allowed)
   );
 
   assign core_reset = !core_reset_n;
@@ -66,6 +74,7 @@ module zdec #(
     .core_reset_n         (core_reset_n),
     .pclk                 (pclk),
     .apb_reset_n          (apb_reset_n),
+    .apb_start_allowed    (apb_start_allowed),
     .psel                 (psel),
     .penable              (penable),
     .pwrite               (pwrite),

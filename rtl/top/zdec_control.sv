@@ -5,6 +5,7 @@ module zdec_control
   input  logic        core_reset_n,
   input  logic        pclk,
   input  logic        apb_reset_n,
+  input  logic        apb_start_allowed,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -72,6 +73,7 @@ module zdec_control
   zdec_settings_sender u_settings_sender (
     .pclk             (pclk),
     .reset_n          (apb_reset_n),
+    .start_allowed    (apb_start_allowed),
     .settings_changed (settings_changed),
     .stop             (register_stop),
     .minexp           (register_minexp),

@@ -1,6 +1,7 @@
 module zdec_settings_sender (
   input  logic        pclk,
   input  logic        reset_n,
+  input  logic        start_allowed,
   input  logic        settings_changed,
   input  logic        stop,
   input  logic [11:0] minexp,
@@ -30,8 +31,9 @@ module zdec_settings_sender (
     .q   (fetch_seen)
   );
 
-  // start only out of reset, so that a reset never reloads the word while the core may sample it
-  assign started = reset_n && !settings_req && !ack_seen && (unsent || fetch_seen);
+  // start only out of reset, so that a reset never reloads the word while the core may sample it, and
+  // only with the start guard high, so that no start comes from the power-on state
+  assign started = reset_n && start_allowed && !settings_req && !ack_seen && (unsent || fetch_seen);
   assign acknowledged = settings_req && ack_seen;
 
   always_ff @(posedge pclk) begin
