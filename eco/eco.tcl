@@ -29,9 +29,20 @@ global_route -start_incremental
 
 # the output registers drive the wall pins afresh, and both streams are repaired within their cones
 remove_buffers {*}[output_stream_buffers]
+set input_buffers [input_stream_buffers]
+puts "buffers from the output stream's input pin: [llength $input_buffers]"
+if {[llength $input_buffers] > 0} {
+  remove_buffers {*}$input_buffers
+}
 hold_all_but [stream_cells]
 lock_held_cells
+# held ends that the global route's estimates read under the hold margin (extraction read them above it
+# on the base) would stop setup repair, which takes back any step that leaves hold missed
+open_hold_misses $eco_hold_margin
 repair_design_rules $slew_margin
+if {[sta::worst_slack -min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
   -sequence $eco_setup_moves
 if {[sta::worst_slack -min] < $eco_hold_margin} {

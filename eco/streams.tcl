@@ -115,6 +115,36 @@ proc place_revision_pins {path} {
   return $moved
 }
 
+# the buffers from the output stream's input pin (m_axis_tready) to its first logic: they were built for the
+# pin's old place on the south edge, and the pin now enters at the wall, so they are rebuilt by repair
+proc input_stream_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port [get_ports m_axis_*] {
+    if {[get_property $port direction] ne "input"} {
+      continue
+    }
+    set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend found [$inst getName]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # start cells outside the open cones keep their places through repair and legalization
 proc lock_held_cells {} {
   set ::locked_insts {}
@@ -287,4 +317,28 @@ proc remove_notch_guards {} {
   }
   puts "notch guards removed: [llength $::notch_guards]"
   set ::notch_guards {}
+}
+
+# held ends whose hold the estimates read under the margin: their data nets are opened, so that hold
+# repair may pad them (the held cells stay as they are)
+proc open_hold_misses {margin} {
+  foreach name $::held_nets {
+    set held($name) 1
+  }
+  set opened {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set name [get_full_name $net]
+    if {[info exists held($name)]} {
+      unset_dont_touch $net
+      lappend opened $name
+    }
+  }
+  set opened [lsort -unique $opened]
+  puts "held data nets opened for hold repair: [llength $opened]"
+  return $opened
 }
