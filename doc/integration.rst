@@ -208,17 +208,16 @@ low, asynchronous, and synchronized inside in assertion and release.
 least 4 ``pclk`` cycles, for the reasons given in the Kalispell-ZDEC
 interface (Resets).
 
-Known weakness at power-on (open in both revisions): each reset also
-asserts through its two synchronizing flip-flops, so for the first two
-``pclk`` edges after power-on the APB side runs on its power-on state. If
-the core leaves reset in that time, it can take a settings word of that
-state as its settings, and the first blocks decode with a random MINEXP
-until the APB side's reset values arrive (run record ECO revision, The
-gate-level failure). Until the design is mended, hold ``rst_n`` low at
-power-on until ``presetn`` has been low for at least three ``pclk`` cycles
-with ``pclk`` running. After power-on both sides hold known state, so a later
-reset, in any order, does not open this window (by reasoning from the RTL;
-the bench's reset runs pass on the RTL and on the base's netlist).
+Power-on needs no order between the two resets. Each reset also asserts
+through its two synchronizing flip-flops, so for the first two edges of its
+clock after power-on a domain runs on its power-on state. The settings
+handshake, the one transfer that the APB side starts, is therefore held back
+by a start guard that ``presetn`` clears asynchronously (Kalispell-ZDEC
+specification, Resets): from power-on, no settings word of the APB side's
+power-on state reaches the core. Earlier layouts lacked the guard, and a
+gate-level run from a random start failed on it (run record ECO revision,
+The gate-level failure). Both revisions of release 1.0 have it. ``pclk`` must
+run while ``presetn`` is low, as its minimum length already says.
 
 Port budgets
 ------------

@@ -109,8 +109,8 @@ keep = ["ports", "clock_tree", "logic", "outline", "pins", "pin_order"]
 except = ["m_axis_*"]
 reason = "the output stream's pins move from the south edge to the notch's west wall"
 
-# at most 8% of the base top's 71,587 placed cells are added or moved
+# at most 8% of the base top's 70,003 placed cells are added or moved
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 5726
+max = 5600
