@@ -168,18 +168,18 @@ on M6 at y = 160.400 um, in both revisions. ``clk`` runs at 952 ps in
 functional mode and ``pclk`` at 10 ns, and both at 10 ns in scan shift. The
 two are asynchronous (Kalispell-ZDEC specification, Clocking).
 
-The sign-off figures come from the top's sign-off run on the layout of
-commit d441cfd (run record Top sign-off, check ``clocks`` of its
-``report.json``). The mean arrival is the insertion delay from the ``clk`` pin
-to the top's own registers. The run's skew figure (``clock_skew_ns``) is
-15.6 ps.
+The sign-off figures come from the top's sign-off run in the clean-checkout
+run of release 1.0 (commit 50fd053; run record Top sign-off, check ``clocks``
+of its ``report.json``). The mean arrival is the insertion delay from the
+``clk`` pin to the top's own registers. The run's skew figure
+(``clock_skew_ns``) is 20.8 ps.
 
 ===============================================================  =====  =====  =====
 figure (ps)                                                      SS     TT     FF
 ===============================================================  =====  =====  =====
-``clk`` mean arrival (``clock_arrival_clk_func_<corner>_ns``)    469.6  372.9  321.1
-``clk`` port register farthest from the mean                     7.3
-``pclk`` mean arrival (``clock_arrival_pclk_func_<corner>_ns``)  87.6   63.4   50.4
+``clk`` mean arrival (``clock_arrival_clk_func_<corner>_ns``)    483.6  382.9  328.6
+``clk`` port register farthest from the mean                     10.2
+``pclk`` mean arrival (``clock_arrival_pclk_func_<corner>_ns``)  88.1   63.6   50.4
 ===============================================================  =====  =====  =====
 
 ``scripts/port_clocks.tcl`` reports the late arrival (5% derate) at the
@@ -189,15 +189,14 @@ and ``_ff.txt``) on the same layout:
 ======  ========  =========  ===================
 corner  clock     registers  mean / spread (ps)
 ======  ========  =========  ===================
-SS      ``clk``   1,846      479.4 / 17.4
-SS      ``pclk``  22         91.7 / 1.4
-FF      ``clk``   1,846      324.6 / 9.5
-FF      ``pclk``  22         52.5 / 0.7
+SS      ``clk``   1,846      496.3 / 23.6
+SS      ``pclk``  22         92.4 / 0.8
+FF      ``clk``   1,846      335.6 / 11.0
+FF      ``pclk``  22         52.6 / 0.8
 ======  ========  =========  ===================
 
-The ECO revision keeps the tree. On its own layout and extraction (commit
-8ec66d3) the same script reads 487.0 / 20.7 ps at SS and 329.9 / 12.5 ps at
-FF.
+The ECO revision keeps the tree. On its own layout and extraction (the same
+run) the same script reads 503.6 / 27.3 ps at SS and 340.7 / 11.7 ps at FF.
 
 Resets
 ------

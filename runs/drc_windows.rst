@@ -58,3 +58,23 @@ this way would take many more draws than one pass allows. The top's DRC
 therefore still rests on a sample, now of 45% of the windows inside the
 outline. The window files of seeds 1 and 2 were deleted after counting, for
 disk space; the counts above were made before that.
+
+Top of release 1.0
+------------------
+
+The start guard moved the base's placement, so the draws above, made on the
+layout of d441cfd, no longer cover the released layout. On the base of
+release 1.0 (the clean-checkout run of commit 50fd053, and the same layout
+built in the working checkout) the sign-off run's own draw and one further
+draw (``signoff run signoff/zdec.toml --only drc --seed 1 -j 3``, 75 minutes
+beside other runs) both passed, with no marker outside the rules that stock
+blocks break too::
+
+    /var/cache/.../signoff/zdec/drc: 379 windows located, 44 without a via
+    build/drcseed/top_s1/drc: 374 windows located, 49 without a via
+    die 640.000 x 320.023 um: 64 x 33 windows of 10.000 x 9.698 um
+    drawn 514 of 2112 windows (24.3%)
+    drawn 514 of the 1600 windows inside the outline (32.1%)
+
+The ECO revision of release 1.0 was drawn once, in its sign-off run. The
+lane's layout did not change, so its count above stands.

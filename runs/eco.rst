@@ -23,12 +23,15 @@ Stage
    guards (see below). An incremental global route then prices the new
    wires.
 3. The 1,317 buffers between the output registers and their old pins are
-   removed.
+   removed, and (since release 1.0) the buffers from the output stream's
+   input pin, ``m_axis_tready``, to its first logic.
 4. Every cell and net outside the cones of the two streams is held
-   (dont_touch) and its place locked; the cones hold 6,655 cells. Design
-   rules are repaired, then setup with sizes, buffers, buffer removal and
-   threshold swaps only (no pin swaps, clones or new logic), then hold to
-   10 ps.
+   (dont_touch) and its place locked; the cones hold 6,655 cells. Since
+   release 1.0 the data nets of held ends that the global route's estimates
+   read under the hold margin are opened for hold repair (see Release 1.0).
+   Design rules are repaired, then hold to the stage's margin, then setup
+   with sizes, buffers, buffer removal and threshold swaps only (no pin
+   swaps, clones or new logic), then hold again.
 5. The new cells are legalized, the global route is closed, and the router
    wires every net whose wires were removed. The final stage's own steps
    follow: fill, final.odb, final.def, final.v, the router's check,
@@ -358,4 +361,123 @@ rounds, a free choice of setup moves, hold repair first and rebuilding the
 input pin's buffers all ended the same way. The fixed base's own sign-off run
 was stopped after its first 13 checks had passed (gatesim, crossings, rtl and
 equiv among them) to leave the machine to the clean-checkout CI run. The RTL
-freeze is therefore kept, and the revision is not signed off.
+freeze was therefore kept then; what followed is in Release 1.0 below.
+
+Release 1.0
+-----------
+
+The design fix
+~~~~~~~~~~~~~~
+
+Asynchronous assertion in ``zdec_reset_sync`` would have brought back the
+second review's case of a reset that reaches synchronous resets at an
+arbitrary phase (design review, second review, case 5), so both resets keep
+their synchronous assertion. The settings handshake's start, the one
+transfer that the APB side begins, is instead gated by ``zdec_start_guard``
+(commit a9e3be1): two ``pclk`` flip-flops that ``presetn`` clears
+asynchronously and that release two edges after it rises. From the moment
+``presetn`` is low, at power-on too, the sender starts no handshake, so no
+settings word of its power-on state reaches the core (specification,
+Resets, which also gives the one residual case of the guard's own
+asynchronous assertion).
+
+The RTL benches at both levels, coverage, the mutation check at both levels,
+the four-state bench and the four-state reset check pass on it.
+
+Gate-level runs from further random starts (the command's bench binary and
+command line, ``+verilator+rand+reset+2`` with ``+verilator+seed+`` 4 to 103,
+``both_resets`` seeds 7 and 12, 200 runs a netlist; a script outside the
+repository, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - runs that fail
+   * - ECO revision of commit 8ec66d3 (no guard)
+     - 6 of 200: random starts 13, 15 and 45, both seeds, with the failures
+       of the recorded run (error flag on block f5470029, wrong value in
+       block c14f6988)
+   * - base of commit 50fd053 (guard)
+     - 0 of 200
+   * - ECO revision of commit 50fd053 (guard)
+     - 0 of 200
+
+At RTL, 200 runs in the four-state simulator's two-state mode
+(``--two-state=random:1`` to ``100``, both seeds) all passed on the RTL
+without the guard too, so no RTL run shows the weakness; only the
+gate-level runs do.
+
+The stage on the rebuilt base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the base rebuilt with the first fix (asynchronous assertion, above), the
+stage failed as described there. The cause: the stage times on the global
+route's estimates, which read the held lane link register's hold at
+-3.8 ps, while that base's extraction reads no hold miss (+8.8 ps at FF at
+its worst end). The register's data net is held, so hold repair
+could not pad it, and setup repair takes back every step that leaves an end
+missing hold. Two trials on that base: timing the untouched nets from the
+base's SPEF removed the false miss, but the layout tool then took the
+parasitics as extracted and repaired setup only a few cells at a time
+(-46 ps left at SS by the repair's own count), so it was not kept; opening the held end's data net for
+hold repair let setup repair stand (+19.3 ps at SS on the global route).
+
+The stage (``open_hold_misses`` in ``eco/streams.tcl``) now opens the data
+nets of held ends whose estimated hold is under the stage's margin, so that
+hold repair pads them (the held cells stay as they are), repairs hold before
+setup, and also rebuffers the output stream's input pin. On the base with
+the start guard five such nets were opened; setup repair stood, and the
+stage ended at +25.1 ps (SS) and +174.1 ps (FF) setup, +26.0 and +9.7 ps
+hold, with 0 router violations (the stage's own extraction).
+
+From a clean checkout (release 1.0, commit 50fd053)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit 50fd053, with an empty build folder, ran ``make
+signoff`` once (3 h 18 min, beside other runs): it rebuilt both levels, the
+revision and the hand-off views, ran the sign-off command with ``--record`` on
+the lane (SIGNOFF PASS, 27 checks), the base (SIGNOFF PASS, 29 checks) and
+the revision, and then the project's own checks, which all passed. Its
+layouts equal those of the working checkout and of a clean clone's CI run
+(equal DEF files). The revision's run::
+
+    PASS  gatesim      24 of 24 items passed, 394 s
+    PASS  frozen       7 of 7 items passed, 410 s
+            note: pins: frozen.except allows 554 changes
+    PASS  crossings    6 of 6 items passed, 1821 s
+    PASS  slack        42 of 42 items passed, 2148 s
+    PASS  drc          3 of 3 items passed, 2229 s
+            note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 5284 s
+    PASS  routing      6 of 6 items passed, 5338 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS zdec_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (clean-checkout run of 50fd053)
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +32.8 / +128.7 / +172.0 ps
+   * - hold slack, func, SS / TT / FF
+     - +26.2 / +15.8 / +9.6 ps
+   * - setup slack, shift, SS; hold, FF
+     - +339.5 ps; +9.6 ps
+   * - cells added, moved (``eco_cells``)
+     - 699, 493: 1,192 against 5,600 (8% of 70,003), 1.70%
+   * - cells removed, resized; nets rerouted
+     - 707, 2,089; 4,770
+   * - clock latency, skew, port skew (SS)
+     - 491.2, 23.5, 12.2 ps
+   * - IR drop (VDD / VSS); power
+     - 1.23% / 1.17%; 192.6 mW
+   * - project's checks (same run)
+     - ``make eco-checks``: flow, pin order (1,228 pins), notch (0 wire
+       points), wall (0 markers), scan shift through 36 chains, equivalence
+       EQUIVALENT; port registers 503.6 / 27.3 ps (mean / spread) at SS,
+       340.7 / 11.7 ps at FF
+   * - flat timing (``make eco-flat-timing``)
+     - func setup +29.4 ps at SS (a path of the top), hold +4.8 ps at FF
+       (inside a lane); links +242.5 / +11.2 ps

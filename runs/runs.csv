@@ -13,3 +13,5 @@ top_clock_repair,zdec,final,102.2 (flow),0,8.1 (FF),0 (repaired route),0 (router
 top_grid,zdec,final,94.4 (flow),0,7.7 (FF),2 (repaired route),0 (router),not reported,a30506c
 eco,zdec_eco,final,20.3 (flow),0,7.7 (FF),not reported (incremental),0 (router),not reported,1fa9e3d
 eco_wall_guard,zdec_eco,final,17.2 (sign-off; flow 19.4),0,7.6 (FF sign-off),not reported (incremental),0 (router); 0 at the wall (wall check); sign-off routing pass,11155.3,8ec66d3
+release_1_0,zdec,final,120.4 (sign-off),0,8.6 (FF sign-off),not reported,0 sign-off (423 windows),10958.7,50fd053
+release_1_0,zdec_eco,final,32.8 (sign-off),0,9.6 (FF sign-off),not reported (incremental),0 sign-off (423 windows); 0 at the wall (wall check),10998.4,50fd053

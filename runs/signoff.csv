@@ -1,33 +1,33 @@
 name,figure,value
 zdec,bench_cycles_per_block,115
-zdec,cell_area_um2,11128.9
+zdec,cell_area_um2,10958.7
 zdec,core_area_um2,126135
 zdec,die_area_um2,204800
-zdec,excepted_endpoints,245
+zdec,excepted_endpoints,253
 zdec,exceptions,15
-zdec,hold_slack_ns,0.007618
+zdec,hold_slack_ns,0.008617
 zdec,max_delays_ns,10.952
 zdec,period_ns,0.952
-zdec,power_mw,191.445
-zdec,setup_slack_ns,0.098316
-zdec,synth_cells,56460
-zdec,timed_endpoints,67434
-zdec,wire_length_um,784922
+zdec,power_mw,191.353
+zdec,setup_slack_ns,0.120352
+zdec,synth_cells,56072
+zdec,timed_endpoints,67440
+zdec,wire_length_um,769473
 zdec_eco,bench_cycles_per_block,115
-zdec_eco,cell_area_um2,11155.3
+zdec_eco,cell_area_um2,10998.4
 zdec_eco,core_area_um2,126135
 zdec_eco,die_area_um2,204800
-zdec_eco,eco_cells,1252
-zdec_eco,excepted_endpoints,245
+zdec_eco,eco_cells,1192
+zdec_eco,excepted_endpoints,253
 zdec_eco,exceptions,15
-zdec_eco,hold_slack_ns,0.007607
+zdec_eco,hold_slack_ns,0.009611
 zdec_eco,max_delays_ns,10.952
 zdec_eco,period_ns,0.952
-zdec_eco,power_mw,192.554
-zdec_eco,setup_slack_ns,0.017218
-zdec_eco,synth_cells,56460
-zdec_eco,timed_endpoints,67434
-zdec_eco,wire_length_um,874171
+zdec_eco,power_mw,192.599
+zdec_eco,setup_slack_ns,0.032838
+zdec_eco,synth_cells,56072
+zdec_eco,timed_endpoints,67440
+zdec_eco,wire_length_um,872843
 zdec_lane,bench_cycles_per_block,115
 zdec_lane,cell_area_um2,4549.25
 zdec_lane,core_area_um2,10323.3

@@ -167,3 +167,65 @@ here uses the lane's Liberty view; ``make flat-timing`` on the same layout
 passes in both modes at SS and FF (func: +29.6 ps of setup at SS and +4.8 ps
 of hold at FF, both inside a lane; links +243.4 ps of setup and +10.3 ps of
 hold).
+
+Release 1.0: the base with the start guard
+------------------------------------------
+
+The RTL gained the settings handshake's start guard (commit a9e3be1,
+specification Resets), so the base was rebuilt. A clean clone of commit
+50fd053 with an empty build folder ran ``make signoff`` once; its run of
+``signoff run signoff/zdec.toml -j 10 --record`` gave SIGNOFF PASS with 29
+checks passing and wrote the new figures into ``runs/signoff.csv``::
+
+    PASS  crossings    6 of 6 items passed, 308 s
+    PASS  gatesim      24 of 24 items passed, 386 s
+    PASS  drc          3 of 3 items passed, 2061 s
+            note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+            note: 157278 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  slack        42 of 42 items passed, 2260 s
+    PASS  power        4 of 4 items passed, 2444 s
+            note: each zdec_lane counts with the 19.57 mW of its own run
+    PASS  clocks       16 of 16 items passed, 4597 s
+    PASS  ir           2 of 2 items passed, 4986 s
+    PASS  routing      6 of 6 items passed, 5352 s
+    SIGNOFF PASS zdec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The layout is the one that the working checkout built from the same
+sources (the DEF files are equal), and a clean clone's CI run built it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - d441cfd
+     - 50fd053 (release 1.0)
+   * - setup slack, func, SS / TT / FF
+     - +98.3 / +233.4 / +291.1 ps
+     - +120.4 / +263.5 / +315.2 ps
+   * - hold slack, func, SS / TT / FF
+     - +23.1 / +13.1 / +7.6 ps
+     - +24.3 / +15.5 / +8.6 ps
+   * - setup slack, shift, SS; hold, shift, FF
+     - +329.4 ps; +7.6 ps
+     - +339.5 ps; +8.6 ps
+   * - clock latency, skew, port skew (SS)
+     - 469.6, 15.6, 7.3 ps
+     - 483.6, 20.8, 10.2 ps
+   * - static IR drop, VDD / VSS
+     - 1.23% / 1.17%
+     - 1.23% / 1.17%
+   * - power on the workload (TT); clock
+     - 191.4 mW; 8.83 mW
+     - 191.4 mW; 9.05 mW
+   * - placed cells
+     - 71,587
+     - 70,003
+   * - wire length
+     - 784,922 um
+     - 769,473 um
+
+The guard adds two flip-flops without scan (``DFFASRHQNx1``), and the
+crossings check passes with presetn reaching the guard's clear pins and the
+synchronizer's first stage only. DRC drew the sign-off's own 423 windows on
+this layout; the earlier draws were made on the layout of d441cfd (run
+record DRC windows).

@@ -148,3 +148,15 @@ signoff/zdec_lane.toml -j 4 --record`` on the routed lane of commit 53089e9
 
 The sign-off DRC drew 36 of the lane's 117 windows. Further draws of the same
 GDS with other seeds are counted in the run record "DRC windows".
+
+Release 1.0
+-----------
+
+The clean-checkout run of release 1.0 (commit 50fd053, ``make signoff``)
+rebuilt the lane to the same layout (its DEF equals the one of the
+clean-checkout run of 8ec66d3, since the lane's RTL and scripts did not
+change) and its run of
+``signoff run signoff/zdec_lane.toml -j 10 --record`` gave SIGNOFF PASS with
+27 checks passing and the figures above; ``runs/signoff.csv`` kept the
+lane's rows. The lane's bench check compiles the top's RTL too, so it ran
+with the start guard.
