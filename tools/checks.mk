@@ -13,7 +13,7 @@ scan_shift = $(POPPY) sim -f $(1)/scan_tb.f --top scan_tb -nospecify --seed 1 \
 # four-state run of the top from unknown inputs through both resets
 # XCHECK_FILES swaps in copies of sources, each for the listed file of the same name
 # the reset registers are read from the listed RTL, not from the copies, so that a copy that drops a reset still fails
-XCHECK_BUILD ?= build/xcheck
+XCHECK_BUILD ?= $(FLOW_BUILD)/xcheck
 XCHECK_FILES ?=
 
 .PHONY: xcheck

@@ -2,7 +2,7 @@ EQCHECK ?= eqcheck
 GATESYN ?= gatesyn
 PYTHON ?= python3
 
-EQUIV_BUILD := $(or $(CHECK_BUILD),build)
+EQUIV_BUILD := $(or $(CHECK_BUILD),$(FLOW_BUILD))
 EQUIV_LANE := $(EQUIV_BUILD)/zdec_lane/equiv
 EQUIV_TOP := $(EQUIV_BUILD)/zdec/equiv
 
@@ -38,7 +38,7 @@ $(EQUIV_LANE)/in/net.v: $(FLOW_BUILD)/zdec_lane/final.v tools/equiv/drop_ports.p
 $(EQUIV_TOP)/in/net.v: $(FLOW_BUILD)/zdec/final.v tools/equiv/drop_ports.py
 	@mkdir -p $(@D)
 	rm -rf $(@D)/stages
-	cp -r build/zdec/synth/stages $(@D)/stages
+	cp -r $(FLOW_BUILD)/zdec/synth/stages $(@D)/stages
 	$(PYTHON) tools/equiv/drop_ports.py --top zdec --port scan_out $< $@
 
 # job file from a template: template, job

@@ -17,36 +17,36 @@ ZDEC_TOP_SOURCES := $(ZDEC_TOP_RTL)
 ZDEC_TOP_LANE := libs "$(ZDEC_LANE_LIB)"
 endif
 
-LANE_SYNTH_ARGS := top zdec_lane sdc constraints/zdec_lane_func.sdc out build/zdec_lane/synth \
+LANE_SYNTH_ARGS := top zdec_lane sdc constraints/zdec_lane$(GRADE)_func.sdc out $(FLOW_BUILD)/zdec_lane/synth \
 	libs "$(SRAM_LIBS)" lefs "$(SRAM_LEFS)" files "$(ZDEC_LANE_RTL)"
-LANE_SYNTH_INPUTS := $(SYNTH_SCRIPT) constraints/zdec_lane_func.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(ZDEC_LANE_RTL)
+LANE_SYNTH_INPUTS := $(SYNTH_SCRIPT) constraints/zdec_lane$(GRADE)_func.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(ZDEC_LANE_RTL)
 
-TOP_SYNTH_ARGS := top zdec sdc constraints/zdec_func.sdc out build/zdec/synth \
+TOP_SYNTH_ARGS := top zdec sdc constraints/zdec$(GRADE)_func.sdc out $(FLOW_BUILD)/zdec/synth \
 	$(ZDEC_TOP_LANE) files "$(ZDEC_TOP_SOURCES)"
-TOP_SYNTH_INPUTS := $(SYNTH_SCRIPT) constraints/zdec_func.sdc $(ZDEC_LANE_LIB) $(ZDEC_TOP_SOURCES)
+TOP_SYNTH_INPUTS := $(SYNTH_SCRIPT) constraints/zdec$(GRADE)_func.sdc $(ZDEC_LANE_LIB) $(ZDEC_TOP_SOURCES)
 
 .PHONY: synth synth-lane synth-top synth-stamp-force
 synth: synth-lane synth-top
-synth-lane: build/zdec_lane/synth/synth.v
-synth-top: build/zdec/synth/synth.v
+synth-lane: $(FLOW_BUILD)/zdec_lane/synth/synth.v
+synth-top: $(FLOW_BUILD)/zdec/synth/synth.v
 
 # content stamps: a stamp is rewritten only when the tool, the arguments or an input's content change,
 # so touching a file without editing it starts no run
-build/zdec_lane/synth/inputs.sha256: synth-stamp-force
+$(FLOW_BUILD)/zdec_lane/synth/inputs.sha256: synth-stamp-force
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version; echo '$(LANE_SYNTH_ARGS)'; sha256sum $(LANE_SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/zdec/synth/inputs.sha256: synth-stamp-force
+$(FLOW_BUILD)/zdec/synth/inputs.sha256: synth-stamp-force
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version; echo '$(TOP_SYNTH_ARGS)'; sha256sum $(TOP_SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/zdec_lane/synth/synth.v: build/zdec_lane/synth/inputs.sha256
+$(FLOW_BUILD)/zdec_lane/synth/synth.v: $(FLOW_BUILD)/zdec_lane/synth/inputs.sha256
 	@rm -f $@
 	$(GATESYN) $(SYNTH_SCRIPT) $(LANE_SYNTH_ARGS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-build/zdec/synth/synth.v: build/zdec/synth/inputs.sha256
+$(FLOW_BUILD)/zdec/synth/synth.v: $(FLOW_BUILD)/zdec/synth/inputs.sha256
 	@rm -f $@
 	$(GATESYN) $(SYNTH_SCRIPT) $(TOP_SYNTH_ARGS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
