@@ -2,7 +2,12 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 LEVELS := zdec_lane zdec
 
-.PHONY: all ci signoff cases check-cases model-check bench early floorplan-check mutants clean
+# a speed grade builds the same levels into a folder of its own, from its own constraints and settings
+FLOW_BUILD ?= build
+FLOW_GRADE ?=
+GRADE := $(if $(FLOW_GRADE),_$(FLOW_GRADE))
+
+.PHONY: all ci ci-base ci-1200 signoff signoff-base signoff-1200 cases check-cases model-check bench early floorplan-check mutants clean
 
 all: ci
 
@@ -34,27 +39,49 @@ mutants:
 	$(SIGNOFF) run signoff/zdec.toml --only mutants --out build/signoff/zdec.mutants
 
 # constraints and taps on each placed level
-early: build/zdec_lane/placed.def build/zdec/placed.def lane-views
-	$(SIGNOFF) run signoff/zdec_lane.toml --early build/zdec_lane/placed.def
-	$(SIGNOFF) run signoff/zdec.toml --early build/zdec/placed.def
+early: $(FLOW_BUILD)/zdec_lane/placed.def $(FLOW_BUILD)/zdec/placed.def lane-views
+	$(SIGNOFF) run signoff/zdec_lane$(GRADE).toml --early $(FLOW_BUILD)/zdec_lane/placed.def
+	$(SIGNOFF) run signoff/zdec$(GRADE).toml --early $(FLOW_BUILD)/zdec/placed.def
 
-floorplan-check: build/zdec_lane/placed.def build/zdec/placed.def build/zdec_lane/final.def
+floorplan-check: $(FLOW_BUILD)/zdec_lane/placed.def $(FLOW_BUILD)/zdec/placed.def $(FLOW_BUILD)/zdec_lane/final.def
 	$(PYTHON) scripts/gen_pin_order.py --check
-	$(PYTHON) scripts/check_floorplan.py zdec_lane
-	$(PYTHON) scripts/check_floorplan.py zdec
-	$(PYTHON) scripts/check_floorplan.py zdec_lane --def build/zdec_lane/final.def --only utilization
+	$(PYTHON) scripts/check_floorplan.py zdec_lane --build $(FLOW_BUILD) $(if $(FLOW_GRADE),--grade $(FLOW_GRADE))
+	$(PYTHON) scripts/check_floorplan.py zdec --build $(FLOW_BUILD) $(if $(FLOW_GRADE),--grade $(FLOW_GRADE))
+	$(PYTHON) scripts/check_floorplan.py zdec_lane --build $(FLOW_BUILD) $(if $(FLOW_GRADE),--grade $(FLOW_GRADE)) --def $(FLOW_BUILD)/zdec_lane/final.def --only utilization
 
-ci: check-cases model-check bench bench-four-state xcheck mutants early floorplan-check route flow-check port-clocks scan-sim vt-share equiv eco-checks
+# the grades side by side, each in a make of its own, since a level's steps must run in order
+GRADE_1200 := FLOW_BUILD=build/grade_1200 FLOW_GRADE=1200
+LAYOUT_CHECKS := early floorplan-check route flow-check port-clocks scan-sim vt-share equiv
+
+ci:
+	$(MAKE) -j2 ci-base ci-1200
+
+ci-base:
+	$(MAKE) -j1 check-cases model-check bench bench-four-state xcheck mutants $(LAYOUT_CHECKS) eco-checks
+
+ci-1200:
+	$(MAKE) -j1 $(GRADE_1200) $(LAYOUT_CHECKS)
 
 # every level to GDS, the sign-off command on each, then the project's own checks;
 # the command ends with 0 on an open verdict, so its last line is the result
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
+OWN_CHECKS := flow-check port-clocks floorplan-check scan-sim vt-share xcheck flat-timing ir-sum
 
-signoff: route handoff eco handoff-eco
+signoff:
+	$(MAKE) -j2 signoff-base signoff-1200
+
+signoff-base:
+	$(MAKE) -j1 route handoff eco handoff-eco
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec_eco.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) flow-check port-clocks floorplan-check scan-sim vt-share xcheck flat-timing ir-sum eco-checks eco-flat-timing
+	$(MAKE) -j1 $(OWN_CHECKS) eco-checks eco-flat-timing
+
+signoff-1200:
+	$(MAKE) -j1 $(GRADE_1200) route handoff
+	$(SIGNOFF) run signoff/zdec_lane_1200.toml -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF) run signoff/zdec_1200.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) -j1 $(GRADE_1200) $(OWN_CHECKS)
 
 clean:
 	rm -rf build/*

@@ -39,7 +39,7 @@ FLOW_CHECKS := $(foreach level,zdec_lane zdec,$(FLOW_BUILD)/$(level)/final.def)
 
 flow-check: $(FLOW_CHECKS)
 	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
-		$(foreach level,zdec_lane zdec,$(level)=$(FLOW_BUILD)/$(level)/reports/final.checks.txt)
+		$(foreach level,zdec_lane zdec,$(level)$(GRADE)=$(FLOW_BUILD)/$(level)/reports/final.checks.txt)
 
 # clock arrival at the registers on data port paths of each routed level, one corner a session
 PORT_CLOCK_REPORTS := $(foreach level,zdec_lane zdec,$(foreach corner,ss ff,$(FLOW_BUILD)/$(level)/reports/port_clocks_$(corner).txt))
@@ -55,8 +55,8 @@ port-clocks: $(PORT_CLOCK_REPORTS)
 # pin straps and at its own cells, because its sign-off run ties each lane's current to the strap centres
 # (see signoff/pending). The resistances are those of that run: M5 0.463 and M6 0.38 ohms a square on
 # 0.12 and 0.288 um straps, via5_6 at 11.8 ohms a cut over 16 cuts, via6_7 at 8.2 over 21
-IR_LANE_REPORT ?= build/signoff/zdec_lane/report.json
-IR_TOP_REPORT ?= build/signoff/zdec/report.json
+IR_LANE_REPORT ?= build/signoff/zdec_lane$(GRADE)/report.json
+IR_TOP_REPORT ?= build/signoff/zdec$(GRADE)/report.json
 
 .PHONY: ir-sum
 ir-sum:
@@ -73,7 +73,8 @@ FLAT_TOP_SPEF ?= $(FLOW_BUILD)/zdec/final.spef
 FLAT_LANE_NETLIST ?= $(FLOW_BUILD)/zdec_lane/final.v
 FLAT_LANE_SPEF ?= $(FLOW_BUILD)/zdec_lane/final.spef
 FLAT_PENDING ?= signoff/pending
-FLAT_SDC_PREFIX ?= constraints/zdec_
+FLAT_SDC_PREFIX ?= constraints/zdec$(GRADE)_
+FLAT_LANE_SDC_PREFIX ?= constraints/zdec_lane$(GRADE)_
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner)/summary.txt))
@@ -90,11 +91,11 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LA
 	    $(call flat_timer,FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$out FLAT_PLACED_TOP=0 \
 	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	      FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_MACROS=$(FLOW_MACROS) \
-	      FLAT_SDC=$(FLAT_SDC_PREFIX)$$mode.sdc,$$out/flat.log) \
+	      FLAT_SDC=$(FLAT_SDC_PREFIX)$$mode.sdc FLAT_LANE_SDC=$(FLAT_LANE_SDC_PREFIX)$$mode.sdc,$$out/flat.log) \
 	      || status=1; \
 	  done; \
 	done; \
-	$(PYTHON) scripts/check_flat_timing.py --pending $(FLAT_PENDING) $(FLAT_SUMMARIES) || status=1; \
+	$(PYTHON) scripts/check_flat_timing.py --pending $(FLAT_PENDING) --key flat_timing$(GRADE) $(FLAT_SUMMARIES) || status=1; \
 	exit $$status
 
 # sign-off's DRC samples windows of the die; further draws with other seeds, each into its own folder,

@@ -41,12 +41,12 @@ def read_summary(path):
 
 
 # keys of signoff/pending are the first word of each row; the project's own have no colon
-def waived(path):
+def waived(path, key):
     if not os.path.exists(path):
         return False
     for line in open(path):
         words = line.split()
-        if words and words[0] == WAIVER:
+        if words and words[0] == key:
             return True
     return False
 
@@ -54,6 +54,7 @@ def waived(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--key", default=WAIVER, help="key of the pending row that lists a miss")
     parser.add_argument("summaries", nargs="+", help="summary.txt of each session")
     arguments = parser.parse_args()
 
@@ -75,9 +76,9 @@ def main():
             if session[slack] < 0:
                 violations.append(f"{label} {slack} {session[slack]:.1f}")
 
-    open_row = bool(violations) and waived(arguments.pending)
+    open_row = bool(violations) and waived(arguments.pending, arguments.key)
     if violations and not open_row:
-        failures.append(f"negative slack with no {WAIVER} row in {arguments.pending}: " + ", ".join(violations))
+        failures.append(f"negative slack with no {arguments.key} row in {arguments.pending}: " + ", ".join(violations))
 
     if failures:
         for failure in failures:
@@ -85,7 +86,7 @@ def main():
         return 1
     if open_row:
         print(f"FLAT TIMING PASS: {len(arguments.summaries)} sessions, with negative slack left open by the "
-              f"{WAIVER} row of {arguments.pending}: " + ", ".join(violations))
+              f"{arguments.key} row of {arguments.pending}: " + ", ".join(violations))
     else:
         print(f"FLAT TIMING PASS: {len(arguments.summaries)} sessions")
     return 0

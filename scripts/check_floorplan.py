@@ -57,15 +57,16 @@ def tcl_split(text):
     return words
 
 
-def read_settings(level):
+def read_settings(level, grade=""):
+    overlay = "source flow/%s/settings_%s.tcl\n" % (level, grade) if grade else ""
     script = (
-        "source flow/%s/settings.tcl\n"
+        "source flow/%s/settings.tcl\n" % level + overlay +
         "foreach name [lsort [info globals]] {\n"
         "  if {[array exists ::$name] || $name in {env argv argv0 argc}} continue\n"
         "  set value [set ::$name]\n"
         "  puts \"$name [string length $value]\"\n"
         "  puts $value\n"
-        "}\n" % level
+        "}\n"
     )
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     settings = {}
@@ -723,6 +724,7 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--build", default=os.environ.get("FLOW_BUILD", "build"))
     parser.add_argument("--macros", default=os.environ.get("FLOW_MACROS", "macros"))
+    parser.add_argument("--grade", default="", help="speed grade whose settings overlay the level's")
     parser.add_argument("--pins", default="pins/zdec_base.pins", help="pin-order file of the top")
     parser.add_argument("--only", action="append", choices=CHECKS, help="run only this check; may be repeated")
     args = parser.parse_args()
@@ -739,7 +741,7 @@ def main():
         read_lef(os.path.join(args.build, "zdec_lane", "views", "zdec_lane.lef"), masters)
 
     print("checking %s in %s" % (args.level, def_file))
-    checker = Checker(args.level, read_def(def_file), masters, read_settings(args.level))
+    checker = Checker(args.level, read_def(def_file), masters, read_settings(args.level, args.grade))
     if "utilization" in chosen:
         checker.check_utilization()
     if "keep-outs" in chosen:

@@ -17,6 +17,10 @@ proc flow_begin {level} {
   file mkdir $::out $::out/reports
 
   uplevel #0 [list source flow/$level/settings.tcl]
+  set grade [env_or FLOW_GRADE ""]
+  if {$grade ne ""} {
+    uplevel #0 [list source flow/$level/settings_$grade.tcl]
+  }
   set_thread_count $::threads
 }
 

@@ -50,7 +50,8 @@ set max_fanout 24
 set setup_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
-# routing
+# routing; cells are kept out of the bank channels' mouths up to this height above the banks
+set mouth_height 4.0
 set signal_layers M2-M5
 set clock_layers M2-M5
 set top_layer M5
