@@ -33,6 +33,7 @@ $grid addGridPatternY $second [expr {([[$block getDieArea] yMax] - $second) / $s
 
 # the mouths of the channels between tile banks carry every bank pin net, so cells are moved out of
 # them to leave the router room there; the blockages go again, since they cover fixed tap cells
+set mouth_height 4.0
 set banks [instances_of $bank_master]
 set mouths {}
 foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {

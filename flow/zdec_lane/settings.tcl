@@ -50,8 +50,7 @@ set max_fanout 24
 set setup_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
-# routing; cells are kept out of the bank channels' mouths up to this height above the banks
-set mouth_height 4.0
+# routing
 set signal_layers M2-M5
 set clock_layers M2-M5
 set top_layer M5

@@ -1,4 +1,5 @@
 set threads 7
 
-# the repaired paths from the tile banks crowd the channels' mouths further up
-set mouth_height 7.0
+# floorplan; the repaired read paths of the tile banks crowd the mouths of the 6 um channels between
+# facing banks, so the channels are widened inside the same core
+set bank_channel 7.5
