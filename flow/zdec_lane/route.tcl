@@ -48,10 +48,10 @@ foreach mouth $mouths {
   odb::dbBlockage_destroy $mouth
 }
 
-# the channels between facing tile banks overflow on M2-M5 by a few tracks at any adjustment,
-# so M1 takes signal wires too and the upper layers keep their whole capacity
-set_routing_layers -signal M1-$top_layer -clock $clock_layers
-set_global_routing_layer_adjustment M1 0.0
+# 6 um channels between facing tile banks overflow on M2-M5 by a few tracks at any adjustment,
+# so there M1 takes signal wires too (bottom_layer), and the upper layers keep their whole capacity
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
+set_global_routing_layer_adjustment $bottom_layer 0.0
 set_global_routing_layer_adjustment M3-$top_layer 0.0
 
 # the last track or two of overflow at the bank channels comes and goes with small changes of M2's
@@ -107,7 +107,7 @@ save_stage global_route
 # by an M1 jog, and a net that branches at the pin jogs both ways across the cell's via 0, which breaks
 # V0.M1.AUX.3 (via 0 as wide as its M1), a rule that the router does not check
 set drc_report $out/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $top_layer \
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
 check_antennas -report_file $out/reports/antenna.rpt
 

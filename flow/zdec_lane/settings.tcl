@@ -51,6 +51,7 @@ set setup_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
 # routing
+set bottom_layer M1
 set signal_layers M2-M5
 set clock_layers M2-M5
 set top_layer M5
