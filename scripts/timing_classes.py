@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sort the failing setup endpoints of a sign-off timing run into path classes."""
+"""Sort the setup endpoints of a sign-off timing run that miss, or lie under a margin, into path classes."""
 
 import argparse
 import re
@@ -21,15 +21,16 @@ CLASSES = {
         ("lane link ports", r"", r"^(in_|out_|scan_)"),
     ],
     "zdec": [
-        ("lane link ports", r"^u_lane|^g_lane", r""),
-        ("lane link ports", r"", r"^u_lane|^g_lane"),
-        ("output merge", r"", r"^u_collect\.u_output_merge|^u_collect\.u_output_slice"),
-        ("output assembly", r"", r"^u_collect\."),
-        ("input stream and cutter", r"", r"^u_(input_slice|chunk_parser|block_cutter|offset_table)"),
-        ("dispatch and link credits", r"", r"^u_dispatch\."),
-        ("control and counters", r"", r"^u_control\.|^u_counters\."),
-        ("stream ports", r"^(s_axis|m_axis)", r""),
-        ("stream ports", r"", r"^(s_axis|m_axis)"),
+        ("input stream into the input slice", r"^s_axis", r""),
+        ("output stream ready into the output slice", r"^m_axis", r""),
+        ("512-bit input beat into the parser", r"^u_dispatch\.u_input_slice", r"^u_dispatch\.u_chunk_parser"),
+        ("block cutter and offset table", r"^u_dispatch\.(u_block_cutter|u_offset_table|u_chunk_parser)",
+         r"^u_dispatch\.(u_block_cutter|u_offset_table|u_chunk_parser)"),
+        ("link credits", r"^u_dispatch\.u_link_credit|^u_dispatch\.", r"^u_dispatch\.u_link_credit|^u_dispatch\."),
+        ("output merge into the output slice", r"^u_collect\.", r"^u_collect\.u_output_slice"),
+        ("lane link ports", r"^g_lane", r""),
+        ("lane link ports", r"", r"^g_lane"),
+        ("counters", r"^u_control\.u_counters", r"^u_control\.u_counters"),
     ],
 }
 
@@ -60,15 +61,16 @@ def main():
     parser.add_argument("level", choices=sorted(CLASSES))
     parser.add_argument("facts", help="sta.tsv of one mode and corner of a sign-off timing run")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--below", type=float, default=0.0, help="count endpoints with less slack than this, in ps")
     arguments = parser.parse_args()
 
     classes = {}
     for slack, end, start in endpoints(arguments.facts, arguments.mode):
-        if slack >= 0:
+        if slack * 1000 >= arguments.below:
             continue
         name = classify(arguments.level, start, end)
-        count, worst, path = classes.get(name, (0, 0.0, ""))
-        if slack < worst:
+        count, worst, path = classes.get(name, (0, None, ""))
+        if worst is None or slack < worst:
             worst, path = slack, f"{start} to {end}"
         classes[name] = (count + 1, worst, path)
 
