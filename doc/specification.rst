@@ -2,7 +2,8 @@ Kalispell-ZDEC specification
 ============================
 
 Kalispell-ZDEC is a ZFP fixed-accuracy decompression engine for
-three-dimensional double-precision data, built in ASAP7 at 1.05 GHz. A shared
+three-dimensional double-precision data, built in ASAP7 at 1.05 GHz, with a
+1.2 GHz speed grade of the base (1.2 GHz grade, below). A shared
 top receives compressed chunks on a 512-bit AXI4-Stream, cuts each 4x4x4
 block's bit range out of the payload, and hands the blocks round-robin to
 ``LANES`` decoder lanes over credit-based 64-bit links. Each lane decodes one
@@ -502,3 +503,63 @@ taps, fill and decap). A removed cell, a resized cell in its place and a
 rerouted net are not counted. The revision's sign-off configuration holds the
 count as a goal.
 
+1.2 GHz grade
+-------------
+
+A speed grade of the base runs ``clk`` at 1.2 GHz (833 ps). It has the same
+RTL, lane count, outline, pins, port budgets and targets, and is built from
+constraints and flow settings of its own. ``pclk`` and scan shift are
+unchanged, and the ECO revision is not made on this grade. At the same bound
+of 160 cycles a block, the eight lanes give 3.2 doubles a cycle, which is
+30.7 GB/s at each stream port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - quantity
+     - derivation
+     - value
+   * - period
+     - 1 / 1.2 GHz
+     - 833 ps
+   * - register-to-register logic
+     - (833 - 30 uncertainty - 32 setup - 10 clock derate) / 1.05 - 91
+       clock-to-output of a scan flip-flop
+     - about 634 ps
+   * - after a tile-bank read
+     - 634 - 218 ps read x 1.1 for a typical-only view
+     - about 394 ps
+   * - input stream path
+     - 833 - 360 input delay - 30 - setup and derate
+     - about 390 ps to a flip-flop at the west edge
+   * - output stream path
+     - 833 - 380 output delay - 30 - derate, clock-to-output included
+     - about 400 ps from the hub's flip-flops
+   * - lane link
+     - registered at both ends, 55% of the period outside the lane
+     - 458 ps in and out at the lane's ports
+   * - throughput
+     - 8 lanes x 64 values / 160 cycles at 1.2 GHz
+     - 3.2 doubles a cycle, 30.7 GB/s
+
+The link keeps the base's split of the period. Timed flat at 833 ps, the
+links of the base's routed layout kept 101 ps of setup slack at SS, so the
+top's flip-flops and the wires across the channels fit in 55% of the shorter
+period too. Inside the lane, 833 - 458 = 375 ps remain for the port paths,
+which end or start at the lane's link registers.
+
+The lead of each lane's clock pin over the mean of the top's registers is
+derived as in the base (Clocking) from the grade's own lane: its timing view
+at SS gives an insertion delay of 175.6 ps, and the lanes are aimed at
+175.6 - 13 = 162.6 ps.
+
+The lane's synthesized cells take 4,288.5 um2 with scan twins, 19 um2 more
+than the base's, so at the same growth factor and 447 rows its core is
+85.86 um wide and the lane is 88.020 x 122.85 um. Its tile-bank channels are
+7.5 um wide instead of 6 um, inside the same core, because the repaired read
+paths of the banks crowd the channels' mouths, and at 6 um the global route
+kept one track of overflow there. The outline holds the wider lane: three
+lanes and two 12 um channels take 288.1 um of the west half's 320 um, the
+merge column, two lanes and a channel take 288.0 um east of it, and the rows
+keep their height.
