@@ -44,7 +44,8 @@ def main():
     parser = argparse.ArgumentParser(description="Share of a die's DRC windows drawn by sign-off runs.")
     parser.add_argument("--gds", required=True, help="the level's GDS, for its die")
     parser.add_argument("--outline", help="DEF whose DIEAREA polygon tells which windows hold layout")
-    parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("--lists", help="folder to write each run's located windows to, one file a run")
+    parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs, or window lists written before")
     args = parser.parse_args()
 
     die = die_box(args.gds)
@@ -72,6 +73,18 @@ def main():
     drawn = set()
     status = 0
     for folder in args.runs:
+        # a list kept from an earlier count stands for a run whose window files are gone
+        if os.path.isfile(folder):
+            windows = set()
+            for line in open(folder):
+                fields = line.split()
+                if len(fields) != 2 or not all(field.isdigit() for field in fields):
+                    print("%s: unparsed line %r" % (folder, line.rstrip()))
+                    return 1
+                windows.add((int(fields[0]), int(fields[1])))
+            drawn |= windows
+            print("%s: %d windows listed" % (folder, len(windows)))
+            continue
         paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if not paths:
             print("%s: no window GDS" % folder)
@@ -93,6 +106,12 @@ def main():
             status = 1
         drawn |= windows
         print("%s: %d windows located, %d without a via" % (folder, len(windows), unplaced))
+        if args.lists:
+            os.makedirs(args.lists, exist_ok=True)
+            name = os.path.basename(os.path.dirname(os.path.normpath(folder))) + ".txt"
+            with open(os.path.join(args.lists, name), "w") as listed:
+                for column, row in sorted(windows):
+                    listed.write("%d %d\n" % (column, row))
 
     total = columns * rows
     print("die %.3f x %.3f um: %d x %d windows of %.3f x %.3f um" % (die.width(), die.height(), columns, rows, width, height))
