@@ -23,6 +23,7 @@ CLASSES = {
     "zdec": [
         ("input stream into the input slice", r"^s_axis", r""),
         ("output stream ready into the output slice", r"^m_axis", r""),
+        ("output slice to the output stream", r"", r"^m_axis"),
         ("512-bit input beat into the parser", r"^u_dispatch\.u_input_slice", r"^u_dispatch\.u_chunk_parser"),
         ("block cutter and offset table", r"^u_dispatch\.(u_block_cutter|u_offset_table|u_chunk_parser)",
          r"^u_dispatch\.(u_block_cutter|u_offset_table|u_chunk_parser)"),
@@ -39,7 +40,7 @@ def endpoints(path, mode):
     rows = []
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
-        if fields[0] != "slack" or fields[1:3] != ["max", "setup"]:
+        if fields[0] != "slack" or fields[1] != "max" or fields[2] not in ("setup", "output setup"):
             continue
         if len(fields) < 7:
             raise ValueError("unparsed slack line: " + line.strip())
@@ -74,10 +75,10 @@ def main():
             worst, path = slack, f"{start} to {end}"
         classes[name] = (count + 1, worst, path)
 
-    print(f"{'class':<36} {'endpoints':>9} {'worst ps':>9}  worst path")
+    print(f"{'class':<42} {'endpoints':>9} {'worst ps':>9}  worst path")
     for name, (count, worst, path) in sorted(classes.items(), key=lambda item: item[1][1]):
-        print(f"{name:<36} {count:>9} {worst * 1000:>9.1f}  {path}")
-    print(f"{'all':<36} {sum(c for c, _, _ in classes.values()):>9}")
+        print(f"{name:<42} {count:>9} {worst * 1000:>9.1f}  {path}")
+    print(f"{'all':<42} {sum(c for c, _, _ in classes.values()):>9}")
     return 0
 
 
