@@ -54,15 +54,18 @@ port-clocks: $(PORT_CLOCK_REPORTS)
 # static IR drop of the lane and the top added per rail; the top's is read at its grid over each lane's
 # pin straps and at its own cells, because its sign-off run ties each lane's current to the strap centres
 # (see signoff/pending). The resistances are those of that run: M5 0.463 and M6 0.38 ohms a square on
-# 0.12 and 0.288 um straps, via5_6 at 11.8 ohms a cut over 16 cuts, via6_7 at 8.2 over 21
+# 0.12 and 0.288 um straps, via5_6 at 11.8 ohms a cut over 16 cuts, via6_7 at 8.2 over 21. The 1.2 GHz
+# grade's straps over the lanes are 0.416 um wide, with via5_6 over 12 cuts and via6_7 over 35
 IR_LANE_REPORT ?= build/signoff/zdec_lane$(GRADE)/report.json
 IR_TOP_REPORT ?= build/signoff/zdec$(GRADE)/report.json
+IR_OHMS_base := --strap-ohms 3.8583 --grid-ohms 1.3194 --strap-via-ohms 0.7375 --grid-via-ohms 0.3905
+IR_OHMS_1200 := --strap-ohms 3.8583 --grid-ohms 0.9135 --strap-via-ohms 0.9833 --grid-via-ohms 0.2343
 
 .PHONY: ir-sum
 ir-sum:
 	$(PYTHON) scripts/check_ir_sum.py --lane $(IR_LANE_REPORT) --top $(IR_TOP_REPORT) --tables $(dir $(IR_TOP_REPORT))ir \
 		--top-def $(FLOW_BUILD)/zdec/final.def --lane-def $(FLOW_BUILD)/zdec_lane/final.def \
-		--strap-ohms 3.8583 --grid-ohms 1.3194 --strap-via-ohms 0.7375 --grid-via-ohms 0.3905
+		$(IR_OHMS_$(or $(FLOW_GRADE),base))
 
 # flat timing of the top with every lane's netlist and parasitics, a session for each mode and corner
 include tools/flat.mk
