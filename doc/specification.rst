@@ -563,3 +563,8 @@ kept one track of overflow there. The outline holds the wider lane: three
 lanes and two 12 um channels take 288.1 um of the west half's 320 um, the
 merge column, two lanes and a channel take 288.0 um east of it, and the rows
 keep their height.
+
+Power rises with the clock, to about 221 mW at the top and 22.7 mW a lane on
+the workload, so the top's M6 straps over the lanes are 0.416 um wide instead
+of 0.288 um, at the same 2.7 um pitch. The M7 straps, which are the supply
+pins, and the IR shares of the Budgets are unchanged.

@@ -15,3 +15,11 @@ eco,zdec_eco,final,20.3 (flow),0,7.7 (FF),not reported (incremental),0 (router),
 eco_wall_guard,zdec_eco,final,17.2 (sign-off; flow 19.4),0,7.6 (FF sign-off),not reported (incremental),0 (router); 0 at the wall (wall check); sign-off routing pass,11155.3,8ec66d3
 release_1_0,zdec,final,120.4 (sign-off),0,8.6 (FF sign-off),not reported,0 sign-off (423 windows),10958.7,50fd053
 release_1_0,zdec_eco,final,32.8 (sign-off),0,9.6 (FF sign-off),not reported (incremental),0 sign-off (423 windows); 0 at the wall (wall check),10998.4,50fd053
+grade_1200_before,zdec_lane,final (release 1.0 layout at 833 ps),-82.0 (sign-off),-25640,4.7 (FF sign-off),not rerouted,not drawn,not reported,0a5597b
+grade_1200_before,zdec,final (release 1.0 layout at 833 ps),1.4 (sign-off; lane view min_period -41.5),0,8.6 (FF sign-off),not rerouted,not drawn,not reported,0a5597b
+grade_1200_before,flat,final (release 1.0 layout at 833 ps),-89.4 (flat),-241566,4.8 (FF flat),not rerouted,not drawn,not reported,0a5597b
+grade_1200_a,zdec_lane,global route,not reached,not reached,not reached,1 at every M2 adjustment (6 um channels),not reached,not reported,36244a9
+grade_1200_a,zdec_lane,final,27.8 (sign-off; flow 23.1),0,8.8 (FF sign-off),0,1 sign-off (V0.M1.AUX.3; 36 windows),4628.9,092dc79
+grade_1200_b,zdec_lane,final,33.1 (sign-off; flow 25.3),0,4.0 (FF sign-off),0,0 sign-off (36 windows),4590.2,6d56e80
+grade_1200_b,zdec,final,33.9 (flow),0,6.5 (FF flow),0,0 (router),not reported,6d56e80
+grade_1200_b,flat,final,25.3 (flat),0,6.5 (FF flat),0,not drawn,not reported,6d56e80

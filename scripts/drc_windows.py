@@ -77,6 +77,8 @@ def main():
         if os.path.isfile(folder):
             windows = set()
             for line in open(folder):
+                if line.startswith("#"):
+                    continue
                 fields = line.split()
                 if len(fields) != 2 or not all(field.isdigit() for field in fields):
                     print("%s: unparsed line %r" % (folder, line.rstrip()))
@@ -110,6 +112,8 @@ def main():
             os.makedirs(args.lists, exist_ok=True)
             name = os.path.basename(os.path.dirname(os.path.normpath(folder))) + ".txt"
             with open(os.path.join(args.lists, name), "w") as listed:
+                listed.write("# windows of %s located by scripts/drc_windows.py, as column and row of %.3f x %.3f um\n"
+                             % (os.path.normpath(folder), width, height))
                 for column, row in sorted(windows):
                     listed.write("%d %d\n" % (column, row))
 
