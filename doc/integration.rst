@@ -300,3 +300,34 @@ holds no layout of the SRAMs.
 
 The ECO revision's sign-off figures are given in the README (Targets and
 results) and its run record (ECO revision).
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the base with ``clk`` at 833 ps in functional mode. Its
+outline, signal pins (``pins/zdec_base.pins``), supply pins (the same M7
+straps), ``pclk``, scan shift and stream budgets are the base's, so the chip
+places either grade in the same site. Inside, the lanes are 0.324 um wider
+and their tile-bank channels 7.5 um, and the top's M6 straps over the lanes
+are 0.416 um wide (Kalispell-ZDEC specification, 1.2 GHz grade). ``make
+FLOW_GRADE=1200 FLOW_BUILD=build/grade_1200 handoff`` (part of ``make
+signoff-1200``) writes the grade's views into ``build/grade_1200/handoff/``,
+with ``constraints/zdec_1200_func.sdc`` as its functional SDC. The chip must
+time the grade's ``clk`` at 833 ps against those views.
+
+The figures below come from the grade's clean-checkout run of ``make
+signoff-1200`` at commit f4e96cb (run record 1.2 GHz grade, Sign-off).
+
+===============================================================  =====  =====  =====
+figure (ps)                                                      SS     TT     FF
+===============================================================  =====  =====  =====
+``clk`` mean arrival (``clock_arrival_clk_func_<corner>_ns``)    489.2  387.0  332.1
+``clk`` port register farthest from the mean                     10.1
+``pclk`` mean arrival (``clock_arrival_pclk_func_<corner>_ns``)  87.1   63.0   50.0
+===============================================================  =====  =====  =====
+
+``make port-clocks`` reads 503.0 / 14.7 ps (mean / spread) at the ``clk``
+port registers at SS and 340.4 / 11.2 ps at FF. The static drop is 1.43% on
+``VDD`` and 1.30% on ``VSS`` at the top and 0.31% in the lane, at most 1.61% a
+rail summed, and the power on the workload is 221.4 mW at TT (22.74 mW a
+lane), both estimates that rest on the SRAM views.

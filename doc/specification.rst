@@ -551,8 +551,8 @@ which end or start at the lane's link registers.
 
 The lead of each lane's clock pin over the mean of the top's registers is
 derived as in the base (Clocking) from the grade's own lane: its timing view
-at SS gives an insertion delay of 175.6 ps, and the lanes are aimed at
-175.6 - 13 = 162.6 ps.
+at SS gives an insertion delay of 175.9 ps, and the lanes are aimed at
+175.9 - 13 = 162.9 ps.
 
 The lane's synthesized cells take 4,288.5 um2 with scan twins, 19 um2 more
 than the base's, so at the same growth factor and 447 rows its core is

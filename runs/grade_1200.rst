@@ -16,7 +16,9 @@ constraints without a change: ``signoff run signoff/zdec_lane_1200.toml -D
 layouts=build --only timing`` and the same for ``zdec_1200``, on the lane and
 top built from commit 0a5597b (DEF identical to the release run's), and
 ``make flat-timing`` with the grade's constraints on the same netlists and
-parasitics.
+parasitics. The top's run was stopped after its slack check, to free memory,
+so its figures come from the finished timing sessions and it wrote no
+report.
 
 .. list-table:: release 1.0 at 833 ps, functional mode (ps)
    :header-rows: 1
@@ -267,7 +269,7 @@ runs), in ps:
      - +54.7
      - +98.1
 
-.. list-table:: top
+.. list-table:: top (after: the final layout of commit f4e96cb; in brackets the layout of 0dfebd8, before the grid change)
    :header-rows: 1
 
    * - class
@@ -275,37 +277,42 @@ runs), in ps:
      - after
    * - input stream into the input slice
      - +1.4
-     - +42.1
+     - +20.0 (+42.1)
    * - counters
      - +2.9
-     - +93.4
+     - +74.4 (+93.4)
    * - 512-bit input beat into the parser
      - +16.1
-     - +53.9
+     - +38.3 (+53.9)
    * - output merge into the output slice
      - +21.8
-     - +100.9
+     - +67.8 (+100.9)
    * - block cutter and offset table
      - +22.7
-     - +78.5
+     - +73.9 (+78.5)
    * - link credits
      - +40.8
-     - +70.6
+     - +78.5 (+70.6)
    * - output stream ready into the output slice
      - +51.7
-     - +81.6
+     - +69.0 (+81.6)
    * - output slice to the output stream
      - +69.4
-     - +122.6
+     - +81.5 (+122.6)
    * - output assembly
      - +84.2
-     - +136.5
+     - +129.1 (+136.5)
    * - lane link ports
      - +145.9
-     - +184.9
+     - +172.9 (+184.9)
    * - other (control, resets)
      - +125.9
-     - +175.8
+     - +176.4 (+175.8)
+
+The input stream stays the top's tightest class: its paths have
+833 - 360 - 30 = 443 ps from the pins to the input slice's flip-flops, less
+setup and each flip-flop's offset from the mean clock arrival, which the
+budget counts from.
 
 The worst bank-to-lift path now takes 486 ps from the read to the flip-flop
 in SLVT AO and full-adder cells, against 611 ps before. The lane's SLVT share
@@ -365,3 +372,74 @@ of its 1.5%, against 0.27 points in the base at 1.05 GHz.
 
 No violation was left for a scripted ECO stage to mend, so the grade has
 none.
+
+Sign-off
+--------
+
+A clean checkout of commit f4e96cb ran ``make signoff-1200`` in 93 minutes
+(exit 0), beside other runs: the grade's layout, its hand-off views, the
+sign-off command with ``--record`` on both levels, and the project's own
+checks. Both levels gave SIGNOFF PASS, the lane with 27 checks and the top
+with 29, and every own check passed::
+
+    SIGNOFF PASS zdec_lane_1200: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS zdec_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    FLAT TIMING PASS: 4 sessions
+    IR PASS: grid over each lane, and the top's cells, plus the lane's own drop at most 2.00% on every rail
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - setup, functional (SS / TT / FF)
+     - +33.1 / +168.1 / +211.7 ps
+     - +20.0 / +161.0 / +209.1 ps
+   * - hold, functional (SS / TT / FF)
+     - +20.2 / +13.3 / +4.0 ps
+     - +20.4 / +11.4 / +6.8 ps
+   * - scan shift, setup SS / hold FF
+     - +5,219.2 / +4.0 ps
+     - +476.8 / +6.8 ps
+   * - flat timing (``make flat-timing``)
+     - 
+     - func +16.9 ps setup at SS, +7.0 ps hold at FF (both paths of the
+       top), lanes +25.3 / +7.8 ps, links +151.1 / +7.6 ps
+   * - clock at SS
+     - 186.8 ps latency, 15.9 ps skew, 4.8 ps port skew
+     - 489.2 ps latency, 17.6 ps skew, 10.1 ps port skew
+   * - port registers (``make port-clocks``), mean / spread
+     - 
+     - 503.0 / 14.7 ps at SS, 340.4 / 11.2 ps at FF
+   * - lane clock lead against 175.9 ps
+     - 
+     - -10.0 to +4.2 ps at SS, -4.3 to +8.8 ps at FF
+   * - static IR drop
+     - 0.31%
+     - 1.43% VDD, 1.30% VSS; summed at most 1.58% VDD, 1.61% VSS
+   * - power on the workload (TT)
+     - 22.74 mW
+     - 221.4 mW
+   * - utilization
+     - 59.32% placed, 60.57% routed
+     - channels at most 11.77 um
+   * - placed cells
+     - 26,384
+     - 72,387; 283,459 with the eight lanes
+   * - SLVT share (``make vt-share``)
+     - 12.32%
+     - 5.28%; 10.52% of the whole design
+   * - DRC
+     - 0 markers outside stock rules, 36 of 117 windows
+     - 0 markers outside stock rules, 377 of the 1,600 windows inside the
+       outline
+
+The lane's layout is the one of commit 6d56e80 (same DEF). The figures that
+rest on the SRAM views (read paths, power) are estimates, since the views
+are abstract and typical-only. Hold at FF is thin in the lane (+4.0 ps) and
+the top keeps 0.07 points of its IR share. The clean run of commit 0dfebd8
+before the grid change is recorded under The grid at 1.2 GHz; its ECO
+revision's sign-off was ended by the machine running out of memory, so it
+gives no figure for that revision.
+

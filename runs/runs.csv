@@ -23,3 +23,9 @@ grade_1200_a,zdec_lane,final,27.8 (sign-off; flow 23.1),0,8.8 (FF sign-off),0,1 
 grade_1200_b,zdec_lane,final,33.1 (sign-off; flow 25.3),0,4.0 (FF sign-off),0,0 sign-off (36 windows),4590.2,6d56e80
 grade_1200_b,zdec,final,33.9 (flow),0,6.5 (FF flow),0,0 (router),not reported,6d56e80
 grade_1200_b,flat,final,25.3 (flat),0,6.5 (FF flat),0,not drawn,not reported,6d56e80
+release_1_1_a,zdec_lane_1200,final,33.1 (sign-off),0,4.0 (FF sign-off),0,0 sign-off (36 windows),4590.2,0dfebd8
+release_1_1_a,zdec_1200,final,42.1 (sign-off),0,6.3 (FF sign-off),0,0 sign-off (378 windows); ir 1.585% VDD fails,11059.6,0dfebd8
+grade_1200_grid,zdec_1200,final,14.6 (flow),0,7.0 (FF flow),0,0 (router); ir 1.426% VDD (sign-off ir only),not reported,f4e96cb
+release_1_1_grade,zdec_lane_1200,final,33.1 (sign-off),0,4.0 (FF sign-off),0,0 sign-off (36 windows),4590.2,f4e96cb
+release_1_1_grade,zdec_1200,final,20.0 (sign-off),0,6.8 (FF sign-off),0,0 sign-off (377 windows),11090.4,f4e96cb
+release_1_1_grade,flat,final,16.9 (flat),0,7.0 (FF flat),0,not drawn,not reported,f4e96cb

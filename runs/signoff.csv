@@ -13,6 +13,20 @@ zdec,setup_slack_ns,0.120352
 zdec,synth_cells,56072
 zdec,timed_endpoints,67440
 zdec,wire_length_um,769473
+zdec_1200,bench_cycles_per_block,115
+zdec_1200,cell_area_um2,11090.4
+zdec_1200,core_area_um2,126135
+zdec_1200,die_area_um2,204800
+zdec_1200,excepted_endpoints,253
+zdec_1200,exceptions,15
+zdec_1200,hold_slack_ns,0.006797
+zdec_1200,max_delays_ns,10.833
+zdec_1200,period_ns,0.833
+zdec_1200,power_mw,221.397
+zdec_1200,setup_slack_ns,0.020031
+zdec_1200,synth_cells,56435
+zdec_1200,timed_endpoints,67440
+zdec_1200,wire_length_um,768645
 zdec_eco,bench_cycles_per_block,115
 zdec_eco,cell_area_um2,10998.4
 zdec_eco,core_area_um2,126135
@@ -41,3 +55,16 @@ zdec_lane,setup_slack_ns,0.037001
 zdec_lane,synth_cells,23118
 zdec_lane,timed_endpoints,28756
 zdec_lane,wire_length_um,172326
+zdec_lane_1200,bench_cycles_per_block,115
+zdec_lane_1200,cell_area_um2,4590.21
+zdec_lane_1200,core_area_um2,10362.4
+zdec_lane_1200,die_area_um2,10813.3
+zdec_lane_1200,excepted_endpoints,0
+zdec_lane_1200,exceptions,2
+zdec_lane_1200,hold_slack_ns,0.003977
+zdec_lane_1200,period_ns,0.833
+zdec_lane_1200,power_mw,22.7352
+zdec_lane_1200,setup_slack_ns,0.03311
+zdec_lane_1200,synth_cells,23166
+zdec_lane_1200,timed_endpoints,28756
+zdec_lane_1200,wire_length_um,182986
