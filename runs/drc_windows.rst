@@ -78,3 +78,69 @@ blocks break too::
 
 The ECO revision of release 1.0 was drawn once, in its sign-off run. The
 lane's layout did not change, so its count above stands.
+
+Draws of this pass
+------------------
+
+The machine was replaced before this pass, so the window files of the draws
+above are gone; their counts stand as recorded. ``scripts/drc_windows.py
+--lists`` now writes each draw's located windows to a list, and counts kept
+lists beside window files, so a draw counts once its files are deleted.
+
+Seeds 2 and 3 were drawn on the base of release 1.0 (the layout of commit
+0a5597b, DEF identical to the release run's), one at a time with three jobs
+beside the sign-off runs, and seed 1 on its ECO revision. Each draw's window
+files were deleted once counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - layout
+     - verdict
+     - windows located
+   * - sign-off, clean checkout of 0dfebd8
+     - base of release 1.0
+     - pass
+     - 379 (44 without a via)
+   * - seed 2 (``signoff run signoff/zdec.toml --only drc --seed 2 -j 3``)
+     - base of release 1.0
+     - pass
+     - 373 (50 without a via)
+   * - seed 3
+     - base of release 1.0
+     - pass
+     - 371 (51 without a via; two window files fall on one window)
+   * - seed 1 (``signoff run signoff/zdec_eco.toml --only drc --seed 1 -j 3``)
+     - ECO revision of release 1.0
+     - pass
+     - 376 (47 without a via)
+   * - sign-off, clean checkout of f4e96cb
+     - 1.2 GHz lane
+     - pass
+     - 36 of 117
+   * - sign-off, clean checkout of f4e96cb
+     - 1.2 GHz top
+     - pass
+     - 377 (46 without a via)
+
+The three draws of the base together cover 623 of the 1,600 windows inside
+the outline (38.9%)::
+
+    runs/drc_windows/base_1_0_signoff.txt: 379 windows listed
+    runs/drc_windows/base_1_0_seed2.txt: 373 windows listed
+    runs/drc_windows/base_1_0_seed3.txt: 371 windows listed
+    die 640.000 x 320.023 um: 64 x 33 windows of 10.000 x 9.698 um
+    drawn 623 of 2112 windows (29.5%)
+    drawn 623 of the 1600 windows inside the outline (38.9%)
+
+Seed 1 of the earlier pass is not in that count, because its window files are
+gone; with the sign-off draw it had covered 514 windows, so the base's drawn
+share lies between 38.9% and that plus seed 1's own windows. The ECO revision's seed 1 covers 376 of the 1,600 windows inside the
+outline (23.5%); its sign-off draw (423 windows of 2,112) was made in the
+release run and its window files are gone too, so the two cannot be counted
+together.
+
+``runs/drc_windows/`` keeps the lists, so later draws can be counted with
+them.
+

@@ -8,14 +8,18 @@ return 64 doubles a block onto a 512-bit AXI4-Stream. An APB port on its own
 clock sets the tolerance and reads the counters. Each lane is hardened once
 and placed eight times. The engine ships in two revisions: the base, and an
 ECO revision with the output stream on the notch's west wall and longer
-stream budgets. Release 1.0 is commit 50fd053: from a clean checkout of it,
-`make signoff` gave SIGNOFF PASS for the lane, the base and the ECO
-revision. Later commits change only documents and records.
+stream budgets. A speed grade of the base runs the core clock at 1.2 GHz
+(833 ps) with the same RTL, outline, pins and targets, built from
+constraints and layout settings of its own. Release 1.0 is commit 50fd053.
+Release 1.1, which is to add the grade, is not declared yet (Closed and
+open).
 
 ![routed top](doc/images/zdec_routed_small.png)
 
 The picture shows the routed base; `doc/images/` holds it at full size
-(`zdec_routed.png`) and the routed lane (`zdec_lane_routed.png`).
+(`zdec_routed.png`), the routed lane (`zdec_lane_routed.png`) and the routed
+lane of the 1.2 GHz grade (`zdec_lane_1200_routed.png`), whose tile-bank
+channels are wider.
 
 The specification is in `doc/` (the specification, the interface, the design
 review and the integration notes), the RTL in `rtl/`, the testbench in `tb/`,
@@ -25,35 +29,36 @@ sign-off configuration in `signoff/`, and the run records in `runs/`.
 
 ## Targets and results
 
-Figures come from the clean-checkout run of release 1.0: a clean clone of
-commit 50fd053, with an empty build folder, ran `make signoff` once. Its
-sign-off runs are recorded (`runs/signoff.csv`, `runs/signoff_zdec_lane.rst`,
-`runs/signoff_zdec.rst`, `runs/eco.rst`), and the project's own checks in the
-same run gave the rest. The lane's figures equal those recorded at commit
-d441cfd. The RTL is unchanged since commit
-a9e3be1.
+The lane, base and ECO columns come from the clean-checkout run of release
+1.0 (commit 50fd053, `make signoff`, recorded in `runs/signoff.csv`,
+`runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst` and `runs/eco.rst`).
+A clean checkout of commit 0dfebd8 gave the same lane and base figures
+again. The 1.2 GHz columns come from the clean-checkout run of `make
+signoff-1200` at commit f4e96cb, its sign-off runs recorded in
+`runs/signoff.csv` and its own checks in the same run (`runs/grade_1200.rst`).
+The RTL is unchanged since commit a9e3be1.
 
-| target | specification | lane | base | ECO revision | run |
-|---|---|---|---|---|---|
-| setup, functional mode (SS / TT / FF) | 952 ps with 5% OCV and 30 ps uncertainty | +37.0 / +222.0 / +264.7 ps | +120.4 / +263.5 / +315.2 ps | +32.8 / +128.7 / +172.0 ps | sign-off |
-| hold, functional mode (SS / TT / FF) | no violation, 8 ps uncertainty | +25.0 / +14.3 / +4.7 ps | +24.3 / +15.5 / +8.6 ps | +26.2 / +15.8 / +9.6 ps | sign-off |
-| scan shift, setup at SS / hold at FF | 10 ns | +5,220.1 / +4.7 ps | +339.5 / +8.6 ps | +339.5 / +9.6 ps | sign-off |
-| flat timing, top with every lane | as above | | func setup +29.6 ps at SS and hold +4.8 ps at FF, both inside a lane; links +220.0 / +10.0 ps | func setup +29.4 ps at SS (a path of the top), hold +4.8 ps at FF (inside a lane); links +242.5 / +11.2 ps | `make flat-timing`, `make eco-flat-timing` |
-| port budgets | base: input stream 360 ps, output stream 380 ps; ECO: 480 and 520 ps | 524 ps a link port | met at every corner | 480 and 520 ps met at every corner | sign-off |
-| throughput | at most 160 cycles a block a lane | 115 cycles a block (bench workload), the same on both revisions' netlists | | | sign-off bench and gatesim |
-| lanes | 5 to 8 | 8 | | | `runs/first_synthesis.rst` |
-| placed cells | about 310,000 | 26,224 a lane | 70,003 of the top's own; 279,795 in all | 69,995 | sign-off `placed_cells` |
-| partition utilization | 60% (cells, taps and macros over the core) | 60.40% routed, 59.25% placed | | | lane sign-off, `make floorplan-check` |
-| channels between partitions | at most 12 um | | 11.66 um at most | | `make floorplan-check` |
-| SLVT share | at most 28% | 6.40% | 2.84%; 5.51% of the whole design | | `make vt-share` |
-| static IR drop | 2% a rail over both levels (top 1.5%, lane 0.5%) | 0.30% | 1.23% VDD, 1.17% VSS; summed with the lane at most 1.46% a rail | 1.23% VDD, 1.17% VSS | sign-off, `make ir-sum` |
-| clock at the top's registers (SS) | port registers within 30 ps of the mean | 183.1 ps latency, 24.0 ps skew, 9.4 ps port skew | 483.6 ps latency, 20.8 ps skew, 10.2 ps port skew | 491.2 ps latency, 23.5 ps skew, 12.2 ps port skew | sign-off, `runs/top_clock.rst` |
-| lane clock lead | each lane pin leads the top's registers by the lane's insertion delay (166.1 ps at SS) | | within -11.9 to +2.4 ps at SS, -11.3 to +9.2 ps at FF | | `make port-clocks` |
-| power on the workload (TT) | none | 19.57 mW | 191.4 mW | 192.6 mW | sign-off |
-| outline | L in a 2:1 rectangle, NE quarter left out, die area at most 204,800 um2 | 87.696 x 122.85 um | 640 x 320 um less the notch, 153,600 um2 (204,800 um2 bounding) | the same | sign-off `goals`, specification (Floorplan) |
-| ECO count | at most 8% of the base top's 70,003 cells added or moved (5,600) | | | 699 added and 493 moved, 1,192 (1.70%) | ECO sign-off `frozen`, `goals` |
-| DRC windows drawn | every window | 99 of 117 in 24 draws | 514 of the 1,600 inside the outline in two draws | 423 of 2,112 in one draw | `runs/drc_windows.rst` |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | `runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst`, `runs/eco.rst` |
+| target | specification | lane | base | ECO revision | lane, 1.2 GHz | base, 1.2 GHz | run |
+|---|---|---|---|---|---|---|---|
+| setup, functional mode (SS / TT / FF) | 952 ps (1.2 GHz grade: 833 ps) with 5% OCV and 30 ps uncertainty | +37.0 / +222.0 / +264.7 ps | +120.4 / +263.5 / +315.2 ps | +32.8 / +128.7 / +172.0 ps | +33.1 / +168.1 / +211.7 ps | +20.0 / +161.0 / +209.1 ps | sign-off |
+| hold, functional mode (SS / TT / FF) | no violation, 8 ps uncertainty | +25.0 / +14.3 / +4.7 ps | +24.3 / +15.5 / +8.6 ps | +26.2 / +15.8 / +9.6 ps | +20.2 / +13.3 / +4.0 ps | +20.4 / +11.4 / +6.8 ps | sign-off |
+| scan shift, setup at SS / hold at FF | 10 ns | +5,220.1 / +4.7 ps | +339.5 / +8.6 ps | +339.5 / +9.6 ps | +5,219.2 / +4.0 ps | +476.8 / +6.8 ps | sign-off |
+| flat timing, top with every lane | as above | | func setup +29.6 ps at SS and hold +4.8 ps at FF, both inside a lane; links +220.0 / +10.0 ps | func setup +29.4 ps at SS (a path of the top), hold +4.8 ps at FF (inside a lane); links +242.5 / +11.2 ps | | func setup +16.9 ps at SS and hold +7.0 ps at FF, both paths of the top; links +151.1 / +7.6 ps | `make flat-timing`, `make eco-flat-timing` |
+| port budgets | base: input stream 360 ps, output stream 380 ps; ECO: 480 and 520 ps; lane links 55% of the period | 524 ps a link port | met at every corner | 480 and 520 ps met at every corner | 458 ps a link port | 360 and 380 ps met at every corner | sign-off |
+| throughput | at most 160 cycles a block a lane | 115 cycles a block (bench workload), the same on both revisions' netlists | | | 115 cycles a block | | sign-off bench and gatesim |
+| lanes | 5 to 8 | 8 | | | 8 | | `runs/first_synthesis.rst` |
+| placed cells | about 310,000 | 26,224 a lane | 70,003 of the top's own; 279,795 in all | 69,995 | 26,384 a lane | 72,387 of the top's own; 283,459 in all | sign-off `placed_cells` |
+| partition utilization | 60% (cells, taps and macros over the core) | 60.40% routed, 59.25% placed | | | 60.57% routed, 59.32% placed | | lane sign-off, `make floorplan-check` |
+| channels between partitions | at most 12 um | | 11.66 um at most | | | 11.77 um at most | `make floorplan-check` |
+| SLVT share | at most 28% | 6.40% | 2.84%; 5.51% of the whole design | | 12.32% | 5.28%; 10.52% of the whole design | `make vt-share` |
+| static IR drop | 2% a rail over both levels (top 1.5%, lane 0.5%) | 0.30% | 1.23% VDD, 1.17% VSS; summed with the lane at most 1.46% a rail | 1.23% VDD, 1.17% VSS | 0.31% | 1.43% VDD, 1.30% VSS; summed with the lane at most 1.58% VDD and 1.61% VSS | sign-off, `make ir-sum` |
+| clock at the top's registers (SS) | port registers within 30 ps of the mean | 183.1 ps latency, 24.0 ps skew, 9.4 ps port skew | 483.6 ps latency, 20.8 ps skew, 10.2 ps port skew | 491.2 ps latency, 23.5 ps skew, 12.2 ps port skew | 186.8 ps latency, 15.9 ps skew, 4.8 ps port skew | 489.2 ps latency, 17.6 ps skew, 10.1 ps port skew | sign-off, `runs/top_clock.rst` |
+| lane clock lead | each lane pin leads the top's registers by the lane's insertion delay (166.1 ps at SS; 1.2 GHz grade 175.9 ps) | | within -11.9 to +2.4 ps at SS, -11.3 to +9.2 ps at FF | | | within -10.0 to +4.2 ps at SS, -4.3 to +8.8 ps at FF | `make port-clocks` |
+| power on the workload (TT) | none | 19.57 mW | 191.4 mW | 192.6 mW | 22.74 mW | 221.4 mW | sign-off |
+| outline | L in a 2:1 rectangle, NE quarter left out, die area at most 204,800 um2 | 87.696 x 122.85 um | 640 x 320 um less the notch, 153,600 um2 (204,800 um2 bounding) | the same | 88.020 x 122.85 um | the same L | sign-off `goals`, specification (Floorplan, 1.2 GHz grade) |
+| ECO count | at most 8% of the base top's 70,003 cells added or moved (5,600) | | | 699 added and 493 moved, 1,192 (1.70%) | | no ECO on this grade | ECO sign-off `frozen`, `goals` |
+| DRC windows drawn | every window | 99 of 117 in 24 draws | 623 of the 1,600 inside the outline in the three draws whose window lists are kept | 423 of 2,112 in its sign-off draw, and 376 of the 1,600 inside the outline in seed 1 (not countable together) | 36 of 117 in one draw | 377 of the 1,600 inside the outline in one draw | `runs/drc_windows.rst` |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | `runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst`, `runs/eco.rst`, `runs/grade_1200.rst` |
 
 `signoff/pending` is empty: no check is waived, and no limit misstates the
 requirements.
@@ -77,16 +82,23 @@ every scan chain at gate level, counts the SLVT share and proves each routed
 netlist equal to its RTL. Last, it makes the ECO revision on the routed base
 and runs the same checks on it (`make eco-checks`: flow, pin order, notch,
 the router's check along the notch wall, scan shift, port clocks,
-equivalence). `.ci/run` installs the packages it
-needs and calls it.
+equivalence). The 1.2 GHz grade runs beside it in a make of its own
+(`make ci-1200`): synthesis, layout to GDS, the early checks, and the same
+floorplan, flow, port-clock, scan, SLVT and equivalence checks on its
+levels. `.ci/run` installs the packages it needs and calls `make ci`.
 
-`make signoff` rebuilds every level and the ECO revision to GDS and the
-hand-off views (`make handoff` and `make handoff-eco`: GDS, LEF, Liberty at
-SS, TT and FF, netlist, SPEF and SDC), runs the sign-off command on the lane,
-the base and the ECO revision, and then the project's own checks: flow check,
-port clocks, floorplan, scan shift, SLVT share, four-state reset check, flat
-timing (`make flat-timing`), the summed IR drop (`make ir-sum`), and the ECO
-revision's checks and flat timing (`make eco-checks`, `make eco-flat-timing`). `make drc-seeds` draws further DRC windows with other
+`make signoff` runs both grades side by side. `make signoff-base` rebuilds
+every level and the ECO revision to GDS and the hand-off views (`make
+handoff` and `make handoff-eco`: GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF and SDC), runs the sign-off command on the lane, the base and the ECO
+revision, and then the project's own checks: flow check, port clocks,
+floorplan, scan shift, SLVT share, four-state reset check, flat timing (`make
+flat-timing`), the summed IR drop (`make ir-sum`), and the ECO revision's
+checks and flat timing (`make eco-checks`, `make eco-flat-timing`). `make
+signoff-1200` does the same for the grade's lane and top in
+`build/grade_1200` (`signoff/zdec_lane_1200.toml`, `signoff/zdec_1200.toml`),
+with the grade's hand-off views in `build/grade_1200/handoff`. Any other
+target runs on the grade with `FLOW_GRADE=1200 FLOW_BUILD=build/grade_1200`. `make drc-seeds` draws further DRC windows with other
 seeds, and `make drc-windows` counts the windows that all draws have covered.
 
 ## Tools
@@ -101,11 +113,13 @@ seeds, and `make drc-windows` counts the windows that all draws have covered.
 ## Closed and open
 
 Release 1.0: commit 50fd053, both revisions signed off from a clean
-checkout (Targets and results). RTL freeze: the RTL is frozen at commit
-a9e3be1, which added the settings handshake's start guard after the freeze
-of commit bd66de5, because the ECO revision's gate-level runs found the
-power-on weakness below. The outline is fixed with it (specification,
-Floorplan) and is a goal of the locked limits.
+checkout (Targets and results). Release 1.1, which is to add the 1.2 GHz
+grade, is not declared yet (Open). RTL freeze: the RTL is frozen at commit
+a9e3be1, which added the settings handshake's start guard
+after the freeze of commit bd66de5, because the ECO revision's gate-level
+runs found the power-on weakness below. The 1.2 GHz grade needed no RTL
+change. The outline is fixed with it (specification, Floorplan) and is a
+goal of the locked limits.
 
 Closed:
 
@@ -154,15 +168,50 @@ Closed:
   drop, and equivalence.
 - Hand-off views of both revisions: `make handoff` and `make handoff-eco`,
   with the abstract's obstructions cut to the L and to M1 to M7.
+- The 1.2 GHz grade (`runs/grade_1200.rst`). Timed unchanged at 833 ps, the
+  layouts of release 1.0 missed by 82.0 ps in the lane (585 endpoints, all
+  in seven classes of adder and shifter logic after the tile banks, in the
+  group test and in the plane builder) and met by 1.4 ps at the top.
+  Synthesis and repair against 833 ps, 7.5 um tile-bank channels, the lane
+  routed from M2 up (an M1 wire across a pin's via 0 had broken
+  V0.M1.AUX.3) and 0.416 um M6 straps over the lanes at the top (the grid
+  dropped 1.59% at 0.288 um) close it with the same RTL, outline and pins.
+  The lane link budget (458 ps) and the lanes' clock lead (175.9 ps) are
+  re-derived in the specification (1.2 GHz grade). A clean checkout of
+  commit f4e96cb gave SIGNOFF PASS for the grade's lane and top, with
+  `--record`, and every own check of the grade passed (`make
+  signoff-1200`). CI builds the grade's levels beside the base's (`make
+  ci-1200`).
 
 Open:
 
+- Release 1.1 is not declared. A clean checkout of commit 0dfebd8 ran `make
+  signoff` once: the lane, the base and the grade's lane gave SIGNOFF PASS
+  with the figures above, and the grade's top failed only `ir` (1.585% on
+  VDD against 1.5%). The ECO revision's sign-off run in it was ended by the
+  machine running out of memory, because a CI run had been started beside
+  it, so that run gives no ECO figure and ran no own check of the base. After
+  the grid change (commit f4e96cb) a clean checkout ran `make signoff-1200`
+  in 93 minutes: SIGNOFF PASS for the grade's lane (27 checks) and top (29
+  checks), and every own check of the grade passed. One clean-checkout `make
+  signoff` of both grades on the present commit is still to be run before
+  release 1.1.
+- The grade's top keeps only 0.07 points of its 1.5% IR share (1.426% on
+  VDD), and the lane's hold at FF is +4.0 ps.
+- The base lane's router lays 809 M1 wires. One such wire, across a pin's
+  arm at the cell's via 0, broke V0.M1.AUX.3 in the grade's first lane
+  (`runs/grade_1200.rst`); the base lane's drawn windows show none, and its
+  18 undrawn windows are unchecked. The grade's lane and both tops lay no M1
+  wire.
 - DRC is sampled. The lane's 24 draws covered 99 of its 117 windows; the 18
   never drawn lie at its edges, 12 of them mostly over the SRAMs, which have
-  no layout. The base of release 1.0 was drawn twice (its sign-off run and seed 1, both passed), covering 514 of the 1,600 windows inside the outline (32.1%); the earlier
-  draws (716 of the 1,600 windows inside the outline) were made on the
-  layout of d441cfd, which the start guard replaced. The ECO revision was
-  drawn once (`runs/drc_windows.rst`).
+  no layout. On the base of release 1.0 the sign-off draw and seeds 2 and 3
+  (all passed) cover 623 of the 1,600 windows inside the outline (38.9%);
+  the window files of its seed 1 were lost with a replaced machine, and
+  sign-off and seed 1 together had covered 514. The ECO revision was drawn
+  twice, in its sign-off run and with seed 1 (both passed). The grade's
+  lane and top were each drawn once, in their sign-off runs
+  (`runs/drc_windows.rst`, window lists in `runs/drc_windows/`).
 - Two mutants of the lane survive (`rtl/lane/zdec_lane_front.sv` lines 90 and
   91, the guard on taking the next block's header during the first readout
   row). Without the guard the next header is taken in the first readout
