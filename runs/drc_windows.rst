@@ -137,9 +137,21 @@ the outline (38.9%)::
 Seed 1 of the earlier pass is not in that count, because its window files are
 gone; with the sign-off draw it had covered 514 windows, so the base's drawn
 share lies between 38.9% and that plus seed 1's own windows. The ECO revision's seed 1 covers 376 of the 1,600 windows inside the
-outline (23.5%); its sign-off draw (423 windows of 2,112) was made in the
-release run and its window files are gone too, so the two cannot be counted
-together.
+outline (23.5%). The clean-checkout run of release 1.1 (commit 4831209)
+drew the ECO revision's sign-off windows again on the same layout; its list
+(``runs/drc_windows/eco_1_0_signoff.txt``, 380 windows located, 43 without a
+via) counted with seed 1 covers 513 of the 1,600 windows inside the outline
+(32.1%)::
+
+    build/signoff/zdec_eco/drc: 380 windows located, 43 without a via
+    runs/drc_windows/eco_1_0_seed1.txt: 376 windows listed
+    die 640.000 x 320.023 um: 64 x 33 windows of 10.000 x 9.698 um
+    drawn 513 of 2112 windows (24.3%)
+    drawn 513 of the 1600 windows inside the outline (32.1%)
+
+The same run's base sign-off draw located the same 379 windows as
+``base_1_0_signoff.txt``. Draws of the grade with other seeds were started
+after it and stopped unfinished; they count for nothing.
 
 ``runs/drc_windows/`` keeps the lists, so later draws can be counted with
 them.

@@ -443,3 +443,27 @@ before the grid change is recorded under The grid at 1.2 GHz; its ECO
 revision's sign-off was ended by the machine running out of memory, so it
 gives no figure for that revision.
 
+
+Release 1.1
+-----------
+
+A clean checkout of commit 4831209 ran ``make signoff`` once, alone on the
+machine, with both grades side by side (223 minutes, exit 0; sign-off
+command 1.6d). Every level gave SIGNOFF PASS with ``--record``, and
+``runs/signoff.csv`` came out byte for byte as committed::
+
+    SIGNOFF PASS zdec_lane_1200: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS zdec_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS zdec_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS zdec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS zdec_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The own checks of both grades passed in the same run (flow check, port
+clocks, floorplan and pin order, scan shift through 4 and 36 chains, SLVT
+share, four-state reset check, flat timing, summed IR drop, and the ECO
+revision's checks and flat timing). The grade's figures equal those of the
+Sign-off section above (flat func +16.9 ps SS, +7.0 ps FF hold; summed drop
+at most 1.5756% VDD, 1.6053% VSS; lane lead -10.0 to +4.2 ps at SS), and
+the base's and the ECO revision's those of release 1.0. The routed DEFs are
+those of release 1.0 for the base lane, the base and the ECO revision, and of
+the run of commit f4e96cb for the grade. Release 1.1 is commit 4831209.

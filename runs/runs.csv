@@ -29,3 +29,9 @@ grade_1200_grid,zdec_1200,final,14.6 (flow),0,7.0 (FF flow),0,0 (router); ir 1.4
 release_1_1_grade,zdec_lane_1200,final,33.1 (sign-off),0,4.0 (FF sign-off),0,0 sign-off (36 windows),4590.2,f4e96cb
 release_1_1_grade,zdec_1200,final,20.0 (sign-off),0,6.8 (FF sign-off),0,0 sign-off (377 windows),11090.4,f4e96cb
 release_1_1_grade,flat,final,16.9 (flat),0,7.0 (FF flat),0,not drawn,not reported,f4e96cb
+release_1_1,zdec_lane,final,37.0 (sign-off),0,4.7 (FF sign-off),0,0 sign-off (36 windows),4549.3,4831209
+release_1_1,zdec,final,120.4 (sign-off),0,8.6 (FF sign-off),0,0 sign-off (423 windows),10958.7,4831209
+release_1_1,zdec_eco,final,32.8 (sign-off),0,9.6 (FF sign-off),not reported (incremental),0 sign-off (423 windows),10998.4,4831209
+release_1_1,zdec_lane_1200,final,33.1 (sign-off),0,4.0 (FF sign-off),0,0 sign-off (36 windows),4590.2,4831209
+release_1_1,zdec_1200,final,20.0 (sign-off),0,6.8 (FF sign-off),0,0 sign-off (423 windows),11090.4,4831209
+release_1_1,flat,final,16.9 (flat),0,7.0 (FF flat),0,not drawn,not reported,4831209

@@ -11,8 +11,9 @@ ECO revision with the output stream on the notch's west wall and longer
 stream budgets. A speed grade of the base runs the core clock at 1.2 GHz
 (833 ps) with the same RTL, outline, pins and targets, built from
 constraints and layout settings of its own. Release 1.0 is commit 50fd053.
-Release 1.1, which is to add the grade, is not declared yet (Closed and
-open).
+Release 1.1, which adds the grade, is commit 4831209: a clean checkout of it
+ran `make signoff` once and gave SIGNOFF PASS at all five levels, with every
+own check passing (Closed and open).
 
 ![routed top](doc/images/zdec_routed_small.png)
 
@@ -29,14 +30,15 @@ sign-off configuration in `signoff/`, and the run records in `runs/`.
 
 ## Targets and results
 
-The lane, base and ECO columns come from the clean-checkout run of release
-1.0 (commit 50fd053, `make signoff`, recorded in `runs/signoff.csv`,
-`runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst` and `runs/eco.rst`).
-A clean checkout of commit 0dfebd8 gave the same lane and base figures
-again. The 1.2 GHz columns come from the clean-checkout run of `make
-signoff-1200` at commit f4e96cb, its sign-off runs recorded in
-`runs/signoff.csv` and its own checks in the same run (`runs/grade_1200.rst`).
-The RTL is unchanged since commit a9e3be1.
+Every column comes from the clean-checkout run of release 1.1 (commit
+4831209, `make signoff`, both grades side by side, 223 minutes, exit 0),
+which recorded its sign-off figures in `runs/signoff.csv`; the file came out
+byte for byte as committed. That run gave the same figures as the
+clean-checkout run of release 1.0 (commit 50fd053) for the lane, the base and
+the ECO revision (`runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst`,
+`runs/eco.rst`), and the same as the clean run of `make signoff-1200` at
+commit f4e96cb for the grade (`runs/grade_1200.rst`, Release 1.1). The RTL is
+unchanged since commit a9e3be1.
 
 | target | specification | lane | base | ECO revision | lane, 1.2 GHz | base, 1.2 GHz | run |
 |---|---|---|---|---|---|---|---|
@@ -57,7 +59,7 @@ The RTL is unchanged since commit a9e3be1.
 | power on the workload (TT) | none | 19.57 mW | 191.4 mW | 192.6 mW | 22.74 mW | 221.4 mW | sign-off |
 | outline | L in a 2:1 rectangle, NE quarter left out, die area at most 204,800 um2 | 87.696 x 122.85 um | 640 x 320 um less the notch, 153,600 um2 (204,800 um2 bounding) | the same | 88.020 x 122.85 um | the same L | sign-off `goals`, specification (Floorplan, 1.2 GHz grade) |
 | ECO count | at most 8% of the base top's 70,003 cells added or moved (5,600) | | | 699 added and 493 moved, 1,192 (1.70%) | | no ECO on this grade | ECO sign-off `frozen`, `goals` |
-| DRC windows drawn | every window | 99 of 117 in 24 draws | 623 of the 1,600 inside the outline in the three draws whose window lists are kept | 423 of 2,112 in its sign-off draw, and 376 of the 1,600 inside the outline in seed 1 (not countable together) | 36 of 117 in one draw | 377 of the 1,600 inside the outline in one draw | `runs/drc_windows.rst` |
+| DRC windows drawn | every window | 99 of 117 in 24 draws | 623 of the 1,600 inside the outline in the three draws whose window lists are kept | 513 of the 1,600 inside the outline in its sign-off draw and seed 1 | 36 of 117 in one draw | 377 of the 1,600 inside the outline in one draw | `runs/drc_windows.rst` |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | `runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst`, `runs/eco.rst`, `runs/grade_1200.rst` |
 
 `signoff/pending` is empty: no check is waived, and no limit misstates the
@@ -113,8 +115,10 @@ seeds, and `make drc-windows` counts the windows that all draws have covered.
 ## Closed and open
 
 Release 1.0: commit 50fd053, both revisions signed off from a clean
-checkout (Targets and results). Release 1.1, which is to add the 1.2 GHz
-grade, is not declared yet (Open). RTL freeze: the RTL is frozen at commit
+checkout (Targets and results). Release 1.1: commit 4831209, which adds the
+1.2 GHz grade; a clean checkout of it ran `make signoff` once and gave
+SIGNOFF PASS for `zdec_lane`, `zdec`, `zdec_eco`, `zdec_lane_1200` and
+`zdec_1200`, and every own check of both grades passed. RTL freeze: the RTL is frozen at commit
 a9e3be1, which added the settings handshake's start guard
 after the freeze of commit bd66de5, because the ECO revision's gate-level
 runs found the power-on weakness below. The 1.2 GHz grade needed no RTL
@@ -177,25 +181,19 @@ Closed:
   V0.M1.AUX.3) and 0.416 um M6 straps over the lanes at the top (the grid
   dropped 1.59% at 0.288 um) close it with the same RTL, outline and pins.
   The lane link budget (458 ps) and the lanes' clock lead (175.9 ps) are
-  re-derived in the specification (1.2 GHz grade). A clean checkout of
-  commit f4e96cb gave SIGNOFF PASS for the grade's lane and top, with
-  `--record`, and every own check of the grade passed (`make
-  signoff-1200`). CI builds the grade's levels beside the base's (`make
-  ci-1200`).
+  re-derived in the specification (1.2 GHz grade). CI builds the grade's
+  levels beside the base's (`make ci-1200`).
+- Release 1.1 (commit 4831209). A clean checkout ran `make signoff` once,
+  alone on the machine, in 223 minutes (exit 0): SIGNOFF PASS for
+  `zdec_lane` (27 checks), `zdec` (29), `zdec_eco` (30), `zdec_lane_1200`
+  (27) and `zdec_1200` (29), each with `--record`, and every own check of
+  both grades passed (flow, port clocks, floorplan and pin order, scan
+  shift, SLVT share, four-state reset check, flat timing, summed IR drop,
+  and the ECO revision's checks and flat timing). Its figures are those of
+  Targets and results (`runs/grade_1200.rst`, Release 1.1).
 
 Open:
 
-- Release 1.1 is not declared. A clean checkout of commit 0dfebd8 ran `make
-  signoff` once: the lane, the base and the grade's lane gave SIGNOFF PASS
-  with the figures above, and the grade's top failed only `ir` (1.585% on
-  VDD against 1.5%). The ECO revision's sign-off run in it was ended by the
-  machine running out of memory, because a CI run had been started beside
-  it, so that run gives no ECO figure and ran no own check of the base. After
-  the grid change (commit f4e96cb) a clean checkout ran `make signoff-1200`
-  in 93 minutes: SIGNOFF PASS for the grade's lane (27 checks) and top (29
-  checks), and every own check of the grade passed. One clean-checkout `make
-  signoff` of both grades on the present commit is still to be run before
-  release 1.1.
 - The grade's top keeps only 0.07 points of its 1.5% IR share (1.426% on
   VDD), and the lane's hold at FF is +4.0 ps.
 - The base lane's router lays 809 M1 wires. One such wire, across a pin's
@@ -209,7 +207,8 @@ Open:
   (all passed) cover 623 of the 1,600 windows inside the outline (38.9%);
   the window files of its seed 1 were lost with a replaced machine, and
   sign-off and seed 1 together had covered 514. The ECO revision was drawn
-  twice, in its sign-off run and with seed 1 (both passed). The grade's
+  twice, in its sign-off run and with seed 1 (both passed), 513 of the
+  1,600 windows inside the outline together. The grade's
   lane and top were each drawn once, in their sign-off runs
   (`runs/drc_windows.rst`, window lists in `runs/drc_windows/`).
 - Two mutants of the lane survive (`rtl/lane/zdec_lane_front.sv` lines 90 and
