@@ -163,6 +163,71 @@ block (48 lift cycles on all four banks and 64 restore cycles on one), and a
 lane of 100 x 148 um is about half full, so its footprint shrinks when the
 outline is recomputed at RTL freeze.
 
+Release 1.2
+-----------
+
+The plan for spare cells, decap and the metal-only revision ``zdec_meco`` was
+read in the same way, from the requirements and that plan alone, before its
+specification and RTL patch were written. Findings 16 to 20 came from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 36
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - ``STOPPED`` watched only the input side, so a core reset after it rose
+       dropped blocks still in the lanes: with one chunk of 64 blocks,
+       ``STOPPED`` is read near cycle 880 while at least 16 blocks are still
+       decoding (all 64 with ``m_axis_tready`` low).
+     - high
+     - ``STOPPED`` also waits for the cutter to dispatch every block, and the
+       integration notes' sequence waits for a snapshot with ``BLOCKS_OUT``
+       equal to ``BLOCKS_IN`` before a core reset.
+     - bench run ``stop_drain``
+   * - 17
+     - With back-to-back chunks and ``STOP`` in force, the registered
+       ``s_axis_tready`` let the next header in the cycle after ``tlast``
+       while the parser went idle: ``STOPPED`` could rise with that header
+       held, or pulse for one or two ``clk`` cycles and be missed.
+     - high
+     - ``STOPPED`` needs ``s_axis_tready`` low and the input slice empty, and
+       it stays 1 while ``STOP`` stays in force.
+     - bench run ``stop_boundary``
+   * - 18
+     - ``STOP`` applied only with the next chunk header, so on an idle stream
+       ``STOPPED`` never rose, and after an APB reset alone the cleared
+       ``STOP`` waited for a header that ``STOP`` itself held back.
+     - medium
+     - ``STOP`` takes effect at the next chunk boundary as soon as its update
+       reaches the core. Only ``minexp`` waits for a header.
+     - bench runs ``stop_idle`` and ``stop_apb_reset``
+   * - 19
+     - A dont_touch spare flop stops the tree builder, and spare flops with
+       tied clocks would add sinks to the frozen tree in the metal revision.
+     - medium
+     - Spare flops carry no dont_touch and hang on the clock of the unit
+       beside them, and a check after each stage counts every spare and its
+       place.
+     - spare check after each stage; sign-off ``frozen`` with ``clock_tree``
+       on ``zdec_meco``
+   * - 20
+     - The core-side ``STOPPED`` flop, built from an unchained spare, and its
+       input logic would have no scan coverage.
+     - low
+     - It is stitched by metal into the nearest top ``clk`` chain, and the
+       scan shift check takes that chain's new length.
+     - scan shift simulation of every chain of ``zdec_meco``
+
+Noted without a fault: the kit gives decap no Liberty view, so its leakage and
+capacitance are absent from power and IR drop; the kit has no plain two-input
+mux; the kit's layers carry no antenna rule that would add diodes to a
+metal-only change.
+
 Status
 ------
 

@@ -218,6 +218,29 @@ gate-level run from a random start failed on it (run record ECO revision,
 The gate-level failure). Both revisions of release 1.0 have it. ``pclk`` must
 run while ``presetn`` is low, as its minimum length already says.
 
+Stopping and draining
+---------------------
+
+Only the metal-only revision ``zdec_meco`` carries ``STATUS.STOPPED``. On it,
+firmware stops and drains the engine in this order before it switches the
+input stream to another source or resets the core:
+
+#. Write ``CONTROL.STOP`` = 1 and wait for the write to complete.
+#. Read ``STATUS`` until ``STOPPED`` reads 1. The chunk in progress is taken
+   to its end first, so the wait lasts as long as the source takes to finish
+   it. No beat is transferred from then on.
+#. Read the counters until one snapshot shows ``BLOCKS_OUT`` equal to
+   ``BLOCKS_IN``. Blocks already dispatched are still in the lanes when
+   ``STOPPED`` rises, and they leave only while ``m_axis_tready`` lets them.
+#. Switch the stream or reset the core. After a core reset the core fetches
+   ``STOP`` = 1 again, so the stream stays stopped.
+#. Write ``CONTROL.STOP`` = 0 to resume. The first beat after the stop must
+   be a header with ``s_axis_tuser`` set.
+
+An APB reset alone also clears ``STOP`` and resumes the stream. The base, the
+notch revision and the 1.2 GHz grade have no ``STOPPED``, and bit 2 of
+``STATUS`` reads 0 on them.
+
 Port budgets
 ------------
 

@@ -355,7 +355,8 @@ are never used.
      - RO
      - bit 0 ``CORE_READY``: the core is out of reset and holds the current
        settings; bit 1 ``SETTINGS_BUSY``: a settings update is on its way to
-       the core
+       the core; bit 2 ``STOPPED``: ``STOP`` is in force and the input side is
+       idle (see Stopping the input, ``zdec_meco`` only). Other bits read 0.
    * - 0x010
      - ``CHUNKS``
      - RO
@@ -429,6 +430,52 @@ up, the previous snapshot's value is undefined.
 ``ID``, ``STATUS`` and the settings registers are read in the ``pclk`` domain
 with no wait state.
 
+Stopping the input
+~~~~~~~~~~~~~~~~~~
+
+``STATUS.STOPPED`` is present in the metal-only revision ``zdec_meco`` alone.
+The base, the notch revision and the 1.2 GHz grade read bit 2 as 0.
+
+``STOP`` is in force in the core once the core holds valid settings (it has
+fetched them since its reset) with ``STOP`` = 1. It takes effect at the next
+chunk boundary as soon as its update reaches the core, with or without a
+following header: the chunk in progress is taken to its end, and after its
+``tlast`` beat no beat is transferred. Only ``minexp`` waits for a chunk
+header.
+
+The core registers the condition for ``STOPPED`` at every rising ``clk``
+edge. The condition holds when all of these hold:
+
+* ``STOP`` is in force in the core,
+* the last beat transferred on ``s_axis`` had ``s_axis_tlast`` set, or no beat
+  has been transferred since the core reset,
+* ``s_axis_tready`` is 0, so no beat can be transferred in the cycle,
+* the input side holds no beat that the parser has not taken,
+* the parser is between chunks, and
+* the cutter has dispatched every block of the chunks taken (``BLOCKS_IN``
+  counts them all).
+
+The registered flag is 0 while the core is in reset. Because ``STOP`` in force
+at a chunk boundary holds ``s_axis_tready`` at 0, the flag stays 1 for as long
+as ``STOP`` stays in force. It falls in the ``clk`` cycle in which
+``s_axis_tready`` rises again.
+
+The flag is brought into the ``pclk`` domain by a two-flip-flop synchronizer,
+and ``STATUS`` returns the synchronizer's output with no wait state. A change
+of the flag at a rising ``clk`` edge reaches ``STATUS`` at the second or third
+rising ``pclk`` edge after it. In all, ``STOPPED`` reads 1 no later than one
+``clk`` cycle and three ``pclk`` cycles after the condition first holds, and 0
+no later than one ``clk`` cycle and three ``pclk`` cycles after ``STOP`` is
+cleared in the core or the core enters reset. A read that completes in
+between may return either value.
+
+``STOPPED`` shows only the input side. Blocks already dispatched are still
+decoding in the lanes, or waiting for ``m_axis_tready``, when it rises. The
+counters show when they are out: every block counted in ``BLOCKS_IN`` has
+left once ``BLOCKS_OUT`` equals ``BLOCKS_IN`` in one snapshot. The integration
+notes give the stop-and-drain sequence that firmware follows before it
+switches the input stream or resets the core.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -445,6 +492,29 @@ Where requests meet
      - the chunk keeps the value sampled at its header
    * - ``CONTROL.STOP`` set during a chunk
      - the chunk is taken to its end; the next header is held back
+   * - ``CONTROL.STOP`` write at a chunk boundary (``tlast`` of one chunk and
+       the header of the next, back to back)
+     - if ``STOP`` is in force in the core in the cycle of the ``tlast``
+       transfer or earlier, the next header is held back; if its update
+       arrives later, that header may be transferred, and its chunk is then
+       taken to its end. Once ``STOPPED`` reads 1, no beat is transferred until
+       ``STOP`` is cleared, and ``STOPPED`` stays 1 until then
+   * - ``CONTROL.STOP`` write on an idle stream
+     - ``s_axis_tready`` falls within one ``clk`` cycle of the update reaching
+       the core; ``STOPPED`` then reads 1 within the delay given under
+       Stopping the input, without any beat
+   * - APB reset alone while ``STOPPED`` is 1
+     - ``STOP`` takes its reset value 0, which reaches the core as an
+       ordinary update; ``s_axis_tready`` rises, ``STOPPED`` falls, and the
+       stream resumes with no beat added or lost
+   * - core reset while ``STOP`` is in force
+     - ``STOPPED`` reads 0 from at most three ``pclk`` cycles after the reset
+       reaches the core's flip-flops; after the release the core fetches
+       ``STOP`` = 1 with the other settings, keeps ``s_axis_tready`` at 0,
+       and ``STOPPED`` reads 1 again
+   * - ``STATUS`` read in the cycle in which ``STOPPED`` changes
+     - the order is free: the read returns the old or the new value of
+       ``STOPPED``, and the other bits as they are
    * - counter read and a counting event in the same ``clk`` cycle
      - the order is free: the value includes the event or not
    * - counter read during a core reset
