@@ -223,6 +223,70 @@ specification and RTL patch were written. Findings 16 to 20 came from it.
        scan shift check takes that chain's new length.
      - scan shift simulation of every chain of ``zdec_meco``
 
+The specification of ``STOPPED`` and the release 1.2 plan were then read once
+more, from the requirements, the plan and the interface document alone, before
+the RTL patch and the stage were written. Findings 21 to 25 came from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 36
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - After a core reset the source sends a stray beat without ``tlast`` and
+       pauses. The beat is discarded, but the chunk boundary is kept by
+       ``tlast``, so a later ``STOP`` waits for the next ``tlast`` and
+       ``STOPPED`` does not rise while the source pauses.
+     - medium (the source breaks the rule that the first beat after a core
+       reset is a header)
+     - No change to the released input slice: the interface document states
+       that such a beat opens a chunk for ``STOP``, and that a header which
+       cuts a chunk short belongs to the chunk in progress.
+     - bench run ``stop_boundary`` (``STOPPED`` only after ``tlast``)
+   * - 22
+     - The stop condition joins the cutter's state with the input slice's
+       and ``STOP``. Across the top (hub to west edge, about 350 um) one x1
+       spare gate could not drive the wire.
+     - medium
+     - The stage takes the spares nearest to each gate's inputs and times
+       the result; on the base the condition's registers stand within
+       15 um of each other beside the settings receiver.
+     - sign-off timing and electrical checks of ``zdec_meco``
+   * - 23
+     - With ``m_axis_tready`` held low the lanes fill, the input stops in
+       mid-chunk and ``STOPPED`` waits for the output, while the integration
+       notes spoke of the source alone.
+     - low
+     - The interface document and the drain sequence say so, and firmware
+       bounds the wait.
+     - bench run ``stop_drain`` (output held back)
+   * - 24
+     - Spare flops beside a gated branch would be clocked only with that
+       branch.
+     - low
+     - Every spare flop's clock pin is joined to the clock's root net before
+       the tree is built, so the tree builder puts it on an ungated leaf.
+     - spare check; clock reports of every level
+   * - 25
+     - Spares and decap raise the top's cell count, which the notch
+       revision's 8% limit counts, and decap beside the clock buffers could
+       take the sites that moved flops need.
+     - low
+     - The notch revision's limit stays at 5,600 cells, 8% of the release 1.0
+       base's 70,003 placed cells, and decap stays out of the wall corner
+       that is kept for that revision.
+     - sign-off ``goals`` of ``zdec_eco``
+
+The same reading found five places where two designs could differ at the
+ports or registers: blocks of a truncated chunk, a header that cuts a chunk
+short, ``presetn`` released while stopped, the cycle in which a core reset
+clears the flag, and a header offered in the cycle ``STOP`` arrives. The
+interface document now gives the outcome of each.
+
 Noted without a fault: the kit gives decap no Liberty view, so its leakage and
 capacitance are absent from power and IR drop; the kit has no plain two-input
 mux; the kit's layers carry no antenna rule that would add diodes to a

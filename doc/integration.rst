@@ -228,7 +228,8 @@ input stream to another source or resets the core:
 #. Write ``CONTROL.STOP`` = 1 and wait for the write to complete.
 #. Read ``STATUS`` until ``STOPPED`` reads 1. The chunk in progress is taken
    to its end first, so the wait lasts as long as the source takes to finish
-   it. No beat is transferred from then on.
+   it, and longer while ``m_axis_tready`` holds the output back. Firmware
+   should bound the wait. No beat is transferred from then on.
 #. Read the counters until one snapshot shows ``BLOCKS_OUT`` equal to
    ``BLOCKS_IN``. Blocks already dispatched are still in the lanes when
    ``STOPPED`` rises, and they leave only while ``m_axis_tready`` lets them.

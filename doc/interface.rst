@@ -341,9 +341,9 @@ are never used.
    * - 0x004
      - ``CONTROL``
      - RW
-     - bit 0 ``STOP``: when 1, no new chunk header is accepted
+     - bit 0 ``STOP``: when 1, no new chunk is accepted
        (``s_axis_tready`` stays low once the chunk in progress has been
-       taken). Reset value 0. Other bits read 0.
+       taken, see Stopping the input). Reset value 0. Other bits read 0.
    * - 0x008
      - ``MINEXP``
      - RW
@@ -452,16 +452,33 @@ edge. The condition holds when all of these hold:
 * ``s_axis_tready`` is 0, so no beat can be transferred in the cycle,
 * the input side holds no beat that the parser has not taken,
 * the parser is between chunks, and
-* the cutter has dispatched every block of the chunks taken (``BLOCKS_IN``
-  counts them all).
+* the cutter has finished the chunks taken: it has sent every word of every
+  block that it dispatched (``BLOCKS_IN`` counts them). Blocks that a
+  truncation cuts away, and the blocks of a chunk with a header error, are
+  not dispatched and are not waited for.
 
-The registered flag is 0 while the core is in reset. Because ``STOP`` in force
-at a chunk boundary holds ``s_axis_tready`` at 0, the flag stays 1 for as long
-as ``STOP`` stays in force. It falls in the ``clk`` cycle in which
-``s_axis_tready`` rises again.
+The registered flag is 0 while the core is in reset: it clears at the third
+rising ``clk`` edge after ``rst_n`` falls (two synchronizer stages, then the
+flag). Because ``STOP`` in force at a chunk boundary holds ``s_axis_tready``
+at 0, the flag stays 1 for as long as ``STOP`` stays in force. It falls in the
+``clk`` cycle in which ``s_axis_tready`` rises again.
 
-The flag is brought into the ``pclk`` domain by a two-flip-flop synchronizer,
-and ``STATUS`` returns the synchronizer's output with no wait state. A change
+The chunk boundary is kept by ``s_axis_tlast`` alone. A beat with
+``s_axis_tuser`` set that cuts a chunk short belongs to the chunk in progress
+for ``STOP``: its chunk is taken to its ``tlast``. A beat without ``tlast``
+that is discarded while a header is expected (a source that breaks the rule
+of Resets after a core reset, for example) also opens a chunk for ``STOP``, so
+``STOP`` then takes effect, and ``STOPPED`` rises, only after the next beat
+with ``tlast``.
+
+``s_axis_tready`` is a register. A header offered in the first cycle after a
+``STOP`` update reaches the core can still be transferred, and its chunk is
+then taken to its end before ``STOPPED`` rises.
+
+The flag is brought into the ``pclk`` domain by a two-flip-flop synchronizer
+without a reset, and ``STATUS`` returns the synchronizer's output with no wait
+state. An APB reset alone leaves it as it is, so ``STOPPED`` keeps showing the
+core's flag. A change
 of the flag at a rising ``clk`` edge reaches ``STATUS`` at the second or third
 rising ``pclk`` edge after it. In all, ``STOPPED`` reads 1 no later than one
 ``clk`` cycle and three ``pclk`` cycles after the condition first holds, and 0
@@ -470,7 +487,10 @@ cleared in the core or the core enters reset. A read that completes in
 between may return either value.
 
 ``STOPPED`` shows only the input side. Blocks already dispatched are still
-decoding in the lanes, or waiting for ``m_axis_tready``, when it rises. The
+decoding in the lanes, or waiting for ``m_axis_tready``, when it rises. While
+``m_axis_tready`` is held low, the lanes fill, the cutter waits for credits
+and the input side stops in mid-chunk, so ``STOPPED`` then waits for the
+output too. The
 counters show when they are out: every block counted in ``BLOCKS_IN`` has
 left once ``BLOCKS_OUT`` equals ``BLOCKS_IN`` in one snapshot. The integration
 notes give the stop-and-drain sequence that firmware follows before it
@@ -502,7 +522,8 @@ Where requests meet
    * - ``CONTROL.STOP`` write on an idle stream
      - ``s_axis_tready`` falls within one ``clk`` cycle of the update reaching
        the core; ``STOPPED`` then reads 1 within the delay given under
-       Stopping the input, without any beat
+       Stopping the input, without any beat. A header offered in that one
+       cycle can still be transferred, and its chunk is then taken first
    * - APB reset alone while ``STOPPED`` is 1
      - ``STOP`` takes its reset value 0, which reaches the core as an
        ordinary update; ``s_axis_tready`` rises, ``STOPPED`` falls, and the
@@ -550,9 +571,10 @@ alike, by two flip-flops.
      - within 3 ``pclk`` cycles the registers take their reset values and
        ``pready`` is 0. An APB transfer in progress is abandoned.
    * - ``presetn`` released
-     - the reset values reach the core as an ordinary settings update, which
-       applies from the next chunk header. No transfer on either stream is
-       added, lost or changed.
+     - the reset values reach the core as an ordinary settings update:
+       ``STOP`` = 0 applies as soon as it arrives, and ``MINEXP`` from the
+       next chunk header. No transfer on either stream is added, lost or
+       changed.
    * - both
      - the two above, in any order and with any overlap
 
