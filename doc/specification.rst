@@ -568,3 +568,371 @@ Power rises with the clock, to about 221 mW at the top and 22.7 mW a lane on
 the workload, so the top's M6 straps over the lanes are 0.416 um wide instead
 of 0.288 um, at the same 2.7 um pitch. The M7 straps, which are the supply
 pins, and the IR shares of the Budgets are unchanged.
+
+Spare cells and decap
+---------------------
+
+Every level carries islands of spare cells, from which a metal-only revision
+builds its changed logic, and decap cells on its supply. Both are placed by
+the flow in both grades, and neither changes the logic, the outline or the
+lane's core.
+
+Spare islands
+~~~~~~~~~~~~~
+
+An island is one fixed mix of 14 kit cells, 1.779 um2, with a tie-high and a
+tie-low cell of its own. Every input is tied, and every output is left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 48
+
+   * - role
+     - cell
+     - count
+     - inputs
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - ``CLK`` on the clock of the unit beside the island; ``D``, ``SI`` and
+       ``SE`` low
+   * - ``nand``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - high
+   * - ``nor``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``aoi``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``oai``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - ``xor``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - none
+
+The mix follows from the fixes that a unit is likely to need, each within
+one island:
+
+* one more state bit and its next-state logic: a flop, with the AOI22 and an
+  inverter as the two-way select that the kit lacks as a cell (the flop's
+  ``QN`` output undoes the AOI22's inversion);
+* a decode of up to four bits: two NAND2 into a NOR2, or two NOR2 into a
+  NAND2;
+* a gated flag: a NAND2 and an inverter, registered in the second flop;
+* a fix of a comparison: the XOR2 for one more bit of an equality, joined
+  to the existing compare by a NAND2, NOR2 or OAI22, or an inverter to turn
+  its sense;
+* a buffer for a wire that a fix makes longer.
+
+Both flops of an island on the other clock make a two-stage synchronizer for
+a new flag that crosses between ``clk`` and ``pclk``. An island cannot hold a
+third register, a counter of more than two bits, an adder or a comparison of
+more than one bit, a select of more than two inputs, a clock gate or a
+register with a reset (the kit's scan flops have none). A larger fix takes
+cells from the islands nearby.
+
+The resizer's don't-use list bars the ``xp`` and ``x1p`` sizes, so every gate
+is at the smallest size that the resizer and the logic use. All cells are
+RVT, the flavour of 77% of the lane's cells and 94% of the top's own. The
+flop is the scan flop that the scan swap makes of every register, so a new
+register times like the others and can join a chain by metal. The XOR2 is
+the x2 size because in this kit it is smaller than the x1 and is the one the
+logic uses most. Any constant keeps a cell's output static. Inputs of the
+NAND2 and the OAI22 are tied high and all others low, so that each tie cell
+has loads.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+The lane must hold 60% utilization within one point with its spares, in the
+same core. Routed, the base lane stood at 60.40% and the grade's lane at
+60.57% (release 1.1), which leaves 62 um2 and 45 um2 below 61%. The islands
+take about half of that, and the rest is left to the repair, which grew by
+about 20 um2 once the spares were in place. The lane's islands stand on a grid
+of 4 by 5 points over its core. A point without a free place within half a
+grid cell, clear of the SRAMs by 4 um (which also keeps the tile-bank channels
+and their mouths free), is dropped.
+
+The top has no utilization target. It has an island beside every unit below,
+at the median place of the unit's cells, and a grid of 8 by 4 points over
+the die, one every 80 um, of which each point with free rows within 40 um
+keeps an island. The grid keeps every row of the top within about 57 um of
+an island, and a 40 um grid would double the spare flops that the register
+tree takes on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - island
+     - cells of the unit
+     - clock of the flops
+   * - ``apb``
+     - ``u_control.u_apb_regs.*``
+     - ``pclk``
+   * - ``settings_pclk``
+     - ``u_control.u_settings_sender.*``
+     - ``pclk``
+   * - ``snapshot_pclk``
+     - ``u_control.u_apb_regs.*snap*``
+     - ``pclk``
+   * - ``settings_clk``
+     - ``u_control.u_settings_receiver.*``
+     - ``clk``
+   * - ``snapshot_clk``
+     - ``u_control.u_snapshot.*``
+     - ``clk``
+   * - ``counters``
+     - ``u_control.u_counters.*``
+     - ``clk``
+   * - ``input``
+     - ``u_dispatch.u_input_slice.*``
+     - ``clk``
+   * - ``parser``
+     - ``u_dispatch.u_chunk_parser.*``
+     - ``clk``
+   * - ``cutter``
+     - ``u_dispatch.u_block_cutter.*``
+     - ``clk``
+   * - ``links``
+     - ``u_dispatch.u_link_credit.*``
+     - ``clk``
+   * - ``merge``
+     - ``u_collect.u_output_merge.*``
+     - ``clk``
+   * - ``output``
+     - ``u_collect.u_output_slice.*``
+     - ``clk``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - level
+     - islands
+     - cells
+     - area
+     - routed utilization
+   * - lane
+     - 17 on the grid
+     - 238
+     - 30.2 um2
+     - 60.91%
+   * - lane, 1.2 GHz
+     - 15 on the grid
+     - 210
+     - 26.7 um2
+     - 60.90%
+   * - top, both grades
+     - 12 beside units, 15 on the grid
+     - 378
+     - 48.0 um2
+     - no target
+
+The grade's lane has two islands fewer: its wider tile-bank channels push
+the outer banks toward the core's edges, which leaves no room for the two
+grid points of the bottom row that the base lane keeps beside them.
+
+Spares go in after global placement and before the scan chains are
+stitched, which leave them out, so that the chains keep their counts and
+lengths. Detailed placement legalizes them with the other cells and then
+fixes them, so the tree, the repairs and the router cannot move them. No
+island stands in the wall corner, the notch or the rows cut at the lane
+halos, and an island inside the hub region joins its group. The flops' clock
+pins are joined to the root net of their clock before the tree is built, so
+the tree builder puts them on ungated leaves. They carry no dont_touch,
+because the tree builder refuses a held sink (ODB-0370). The gates, the tie
+cells and the tie nets are held dont_touch, so the resizer neither resizes
+nor removes them.
+
+A spare cell is named ``spare_ISLAND_ROLE``, with an index after every role
+but the ties (``spare_apb_flop0``, ``spare_apb_nand1``, ``spare_apb_tiehi``,
+``spare_grid7_xor0``). Placement writes ``reports/spares.txt`` at each level,
+where a later stage finds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - line
+     - fields
+   * - ``stage``
+     - the stage that wrote the record (``detail_place`` once legalized)
+   * - ``units``
+     - database units per micron
+   * - ``island``
+     - name, mean place in um, clock of its flops, cell count
+   * - ``cell``
+     - name, master, place in database units, orientation, placement status
+
+``scripts/check_spares.py`` reads a stage's DEF and fails on a spare that is
+missing, moved or resized against that record, on one that is not fixed, on
+an island whose mix differs from the settings and on a spare in a keep-out.
+``make spare-check`` runs it on every stage's DEF from global placement on,
+at both levels, and ``make eco-checks`` on the notch revision against the
+base's record. ``make spare-check-fails`` runs it on a copy of the routed
+lane with one spare moved, one removed and one resized, and passes only if
+the check fails on all three.
+
+Decap
+~~~~~
+
+The charge that a level switches in a cycle is Q = P / (VDD x f), from its
+dynamic power on the workload at TT (0.7 V), which is the sign-off power less
+its macros (the SRAMs, and at the top the lanes) and leakage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 14 14 16
+
+   * - level
+     - power
+     - macros and leakage
+     - dynamic
+     - f
+     - Q
+   * - lane
+     - 19.57 mW
+     - 12.55 and 0.04 mW
+     - 6.98 mW
+     - 1.05 GHz
+     - 9.49 pC
+   * - lane, 1.2 GHz
+     - 22.74 mW
+     - 14.37 and 0.05 mW
+     - 8.31 mW
+     - 1.2 GHz
+     - 9.90 pC
+   * - top
+     - 191.4 mW
+     - 156.5 and 0.05 mW
+     - 34.8 mW
+     - 1.05 GHz
+     - 47.3 pC
+   * - top, 1.2 GHz
+     - 221.4 mW
+     - 181.9 and 0.07 mW
+     - 39.4 mW
+     - 1.2 GHz
+     - 47.0 pC
+
+The slow corner's cells are characterized at 0.63 V, 10% under nominal, and
+the static drop takes 2% (Budgets), so the droop that a step in activity
+causes may take 8% (56 mV). Until the package follows such a step, a cycle's
+charge comes from the capacitance on the die, and holding it within 56 mV
+takes Q / 56 mV: 170 pF a lane (177 pF in the grade) and 845 pF at the top
+(838 pF). Most of it is the capacitance of the cells that do not switch in a
+cycle, of the wires and of the SRAMs, and the chip's own decoupling. The
+decap cells add a tenth of it, which takes over a third of the lane's free
+sites and leaves the rest to fill and to the router, since the cells block
+M1 over their sites.
+
+The kit gives its decap cells no Liberty view, so their capacitance and
+leakage are absent from power and IR drop. The capacitance is estimated from
+the cells' transistors in the kit's CDL (a cross-coupled pair of RVT devices,
+3 fins a side in ``DECAPx1`` and 30 in ``DECAPx10``) with the kit's BSIM-CMG
+model at TT, as the small-signal capacitance between the rails at 0.7 V
+(``scripts/decap_capacitance.sp``, in ngspice). Wiring inside the cell is
+left out. The same run gives 24 pA of leakage for a ``DECAPx10``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - cell
+     - area
+     - capacitance
+     - per area
+   * - ``DECAPx1_ASAP7_75t_R``
+     - 0.058 um2
+     - 0.40 fF
+     - 6.8 fF/um2
+   * - ``DECAPx2_ASAP7_75t_R``
+     - 0.087 um2
+     - 0.79 fF
+     - 9.0 fF/um2
+   * - ``DECAPx4_ASAP7_75t_R``
+     - 0.146 um2
+     - 1.58 fF
+     - 10.8 fF/um2
+   * - ``DECAPx6_ASAP7_75t_R``
+     - 0.204 um2
+     - 2.37 fF
+     - 11.6 fF/um2
+   * - ``DECAPx10_ASAP7_75t_R``
+     - 0.321 um2
+     - 3.95 fF
+     - 12.3 fF/um2
+
+Decap is placed in the routing stage, after the repairs at global route and
+before detailed routing. The drop of the grid is analyzed on VDD with its
+straps as the sources. The clock network's share of the level's dynamic power
+(25% to 27%) sets the share of the capacitance that goes into free sites
+beside the clock cells (the buffers, inverters and clock gates of both trees),
+in their row and the two rows on either side, from 3 um of each cell out to 12
+um. The rest goes first, where the grid drops most, and what the rows about
+the clock cells cannot hold goes beside the cells of the lowest supply. Decap
+stays out of the wall corner at the top and out of the tile-bank channels and
+their mouths in the lane, and fill takes the sites that are left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - level
+     - target
+     - cells
+     - area
+     - capacitance
+     - beside clock cells
+   * - lane
+     - 16.95 pF
+     - 9,321
+     - 1,522 um2
+     - 16.94 pF
+     - 4.23 pF
+   * - lane, 1.2 GHz
+     - 17.67 pF
+     - 9,482
+     - 1,589 um2
+     - 17.79 pF
+     - 4.89 pF
+   * - top
+     - 84.50 pF
+     - 37,578
+     - 7,316 um2
+     - 84.29 pF
+     - 21.76 pF
+   * - top, 1.2 GHz
+     - 83.85 pF
+     - 38,582
+     - 7,307 um2
+     - 83.77 pF
+     - 21.72 pF
+
+Each level writes its figures to ``reports/decap.txt``.
+
+The notch revision keeps the base's spares and decap, but for the decap in
+the rows directly above and below each cell of the stream cones (3,010 of
+the base's 37,578 cells), which gives way to the repair's buffers. With all
+of it in place the repair's buffers were pushed out of the cones, and setup
+at SS came out at -0.5 ps.

@@ -14,7 +14,7 @@ eco-route: $(ECO_BUILD)/final.def
 
 $(ECO_BUILD)/stamps/eco.sha256: $(ECO_BASE)/final.odb $(ECO_BASE)/reports/scan_chains.txt $(ECO_PINS) $(ECO_SDC) \
 		eco/eco.tcl eco/settings.tcl eco/streams.tcl flow/zdec/settings.tcl flow/common/pins.tcl \
-		flow/common/finish.tcl $(FLOW_LAYOUT_COMMON) flow-stamp-force
+		flow/common/finish.tcl flow/common/spares.tcl flow/common/decap.tcl $(FLOW_LAYOUT_COMMON) flow-stamp-force
 	$(call flow_stamp,$(eco_env))
 
 # the stage reads the base's database where it lies; the chains keep their order, so their list is the base's
@@ -134,6 +134,7 @@ eco-checks: $(ECO_BUILD)/final.def $(FLOW_BUILD)/zdec_lane/final.def $(ECO_CHECK
 	$(PYTHON) scripts/check_flow.py --pending signoff/pending zdec_eco=$(ECO_BUILD)/reports/final.checks.txt
 	$(PYTHON) scripts/check_floorplan.py zdec --def $(ECO_BUILD)/final.def --pins $(ECO_PINS) --only pin-order
 	$(PYTHON) eco/notch_wires.py $(ECO_BUILD)/final.def
+	$(PYTHON) scripts/check_spares.py zdec $(ECO_BUILD)/final.def --record $(ECO_BASE)/reports/spares.txt
 	$(MAKE) --no-print-directory eco-wall-check
 	@$(call scan_shift,$(ECO_CHECKS)/scan_sim)
 	@$(call equiv_run,$(ECO_EQUIV))

@@ -3,6 +3,8 @@ source flow/common/corners.tcl
 source flow/common/finish.tcl
 source flow/common/pins.tcl
 source eco/streams.tcl
+source flow/common/spares.tcl
+source flow/common/decap.tcl
 flow_begin zdec
 source eco/settings.tcl
 set_thread_count [env_or ECO_THREADS $threads]
@@ -10,8 +12,10 @@ set ::clock_tree_built 1
 load_corners base
 set block [ord::get_db_block]
 
-# the start, without fill
-remove_fillers
+# the start, without fill; spares and decap stay as the base placed them
+foreach inst [instances_of FILLER*] {
+  odb::dbInst_destroy $inst
+}
 set start {}
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [$inst getLocation]
@@ -34,6 +38,10 @@ puts "buffers from the output stream's input pin: [llength $input_buffers]"
 if {[llength $input_buffers] > 0} {
   remove_buffers {*}$input_buffers
 }
+
+# the base's decap among the stream cones gives way to the repair's buffers, which it would otherwise
+# push out of the cones (setup at SS came out at -0.5 ps with all of it in place)
+clear_decap_near [stream_cells] $decap_clearance
 hold_all_but [stream_cells]
 lock_held_cells
 # held ends that the global route's estimates read under the hold margin (extraction read them above it
@@ -51,6 +59,7 @@ if {[sta::worst_slack -min] < $eco_hold_margin} {
 detailed_placement
 unlock_held_cells
 release_held
+hold_spares
 check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -11,3 +11,7 @@ set notch_clearance 0.1
 # extraction read the input stream's hold about 4 ps under the global route's estimate, so the
 # stream's ends are held to twice the base's margin
 set eco_hold_margin [expr {2 * $hold_margin}]
+
+# decap in the rows above and below each stream cell, over the cell's width, gives way to the repair's
+# buffers; 3 um along the rows cleared 29% of the base's decap for no better timing
+set decap_clearance 0.0

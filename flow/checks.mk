@@ -51,6 +51,41 @@ $(FLOW_BUILD)/%/reports/port_clocks_ss.txt $(FLOW_BUILD)/%/reports/port_clocks_f
 port-clocks: $(PORT_CLOCK_REPORTS)
 	@for report in $^; do echo "$$report"; cat "$$report"; done
 
+# spare cells of each level on every stage's DEF from global placement on, held to the places and masters
+# recorded at detailed placement; global placement's DEF is from before legalization
+SPARE_STAGES := placed cts global_route route final
+spare_check = $(PYTHON) scripts/check_spares.py $(1) $(2) --record $(3) $(if $(FLOW_GRADE),--grade $(FLOW_GRADE))
+
+.PHONY: spare-check spare-check-fails
+spare-check: $(FLOW_BUILD)/zdec_lane/final.def $(FLOW_BUILD)/zdec/final.def
+	@status=0; \
+	for level in zdec_lane zdec; do \
+	  $(call spare_check,$$level,$(FLOW_BUILD)/$$level/global_place.def,$(FLOW_BUILD)/$$level/reports/spares.txt) \
+	    --unplaced || status=1; \
+	  for stage in $(SPARE_STAGES); do \
+	    $(call spare_check,$$level,$(FLOW_BUILD)/$$level/$$stage.def,$(FLOW_BUILD)/$$level/reports/spares.txt) \
+	      || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# the check must fail on a copy of the routed lane with one spare moved, one removed and one resized
+SPARE_BAD := $(CHECK_BUILD)/spare_check
+
+spare-check-fails: $(FLOW_BUILD)/zdec_lane/final.def
+	@mkdir -p $(SPARE_BAD)
+	@sed -E -e 's/^( *- spare_grid0_nand0 [^(]*\( )[0-9]+ /\11080 /' -e '/^ *- spare_grid1_inv1 /d' \
+	  -e 's/^( *- spare_grid2_xor0 )XOR2x2_/\1XOR2x1_/' $< > $(SPARE_BAD)/zdec_lane_bad.def
+	@if $(call spare_check,zdec_lane,$(SPARE_BAD)/zdec_lane_bad.def,$(FLOW_BUILD)/zdec_lane/reports/spares.txt) \
+	    > $(SPARE_BAD)/check.log; then \
+	  cat $(SPARE_BAD)/check.log; echo "the spare check passed a bad DEF"; exit 1; \
+	fi
+	@cat $(SPARE_BAD)/check.log
+	@grep -q 'spare_grid0_nand0 is at' $(SPARE_BAD)/check.log && grep -q 'spare_grid1_inv1 is missing' $(SPARE_BAD)/check.log \
+	  && grep -q 'spare_grid2_xor0 is XOR2x1' $(SPARE_BAD)/check.log \
+	  || { echo "the spare check missed a fault of the bad DEF"; exit 1; }
+	@echo "spare check fails on the bad DEF, as it must"
+
 # static IR drop of the lane and the top added per rail; the top's is read at its grid over each lane's
 # pin straps and at its own cells, because its sign-off run ties each lane's current to the strap centres
 # (see signoff/pending). The resistances are those of that run: M5 0.463 and M6 0.38 ohms a square on

@@ -678,8 +678,9 @@ class Checker:
                         faults.append("chain %d holds synchronizer flop %s" % (number, flop))
         if self.level == "zdec_lane" and len(chains) // 2 and sum(len(tcl_split(chains[i + 1])) for i in range(0, len(chains), 2)) != 4:
             faults.append("the lane needs exactly four chains")
+        # spare flops stay off the chains until a revision uses them
         for name, component in self.design["components"].items():
-            if component["master"].startswith("SDF") and name not in stitched:
+            if component["master"].startswith("SDF") and name not in stitched and not name.startswith("spare_"):
                 faults.append("scan flop %s is on no chain" % name)
         if self.level == "zdec":
             for lane_index, lane in enumerate(self.lanes()):

@@ -14,7 +14,8 @@ proc finish_layout {} {
   # databases before extraction, which drops the router's patches
   write_db $out/final.odb
   write_def $out/final.def
-  write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $out/final.v
+  set decaps [lsort -unique [lmap inst [instances_of DECAP*] { [$inst getMaster] getName }]]
+  write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R $decaps] $out/final.v
   drt::check_drc -output_file $out/reports/final_drc.rpt
 
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules

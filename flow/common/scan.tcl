@@ -196,7 +196,8 @@ proc stitch_scan_chains {} {
   lassign [die_box] die_x1 die_y1 die_x2 die_y2
   set domains {}
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [is_synchronizer $inst]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [is_synchronizer $inst]
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     dict lappend domains [clock_root [$inst findITerm CLK]] $inst

@@ -1,4 +1,6 @@
 source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/common/spares.tcl
 flow_begin zdec
 load_stage global_place
 
@@ -8,10 +10,12 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+fix_spares
 improve_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 write_reports placed
+write_spare_record detail_place
 write_db $out/detail_place.odb
 write_def $out/placed.def

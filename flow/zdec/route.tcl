@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/corners.tcl
+source flow/common/decap.tcl
 flow_begin zdec
 set ::clock_tree_built 1
 load_corners cts
@@ -55,6 +56,9 @@ for {set round 0} {$round < 2 && [sta::worst_slack -max] < 0} {incr round} {
 }
 write_reports global_route_repaired
 corner_summary global_route_repaired
+
+# decap stays out of the wall corner, which the ECO revision keeps for its buffers
+insert_level_decap $decap_target $decap_clock_share [list $wall_corner]
 save_stage global_route
 
 # the database is kept with any violations left, for a look at them

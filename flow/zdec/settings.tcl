@@ -56,6 +56,11 @@ set m6_strap {0.288 0.096 10.8 2.0}
 set m7_strap {0.544 0.128 21.6 4.0}
 set via_cut_pitch {0.08 0.08}
 
+# decap in fF, a quarter of it beside the clock cells
+set decap_target 84500
+set decap_clock_share 0.26
+set decap_reach 3.0
+
 # grid over the lanes
 # offsets count from each lane's foot, so the lower row keeps the core's phase
 set lane_m6_strap {0.288 0.096 2.7 2.0}
@@ -65,6 +70,26 @@ set place_density 0.60
 set max_fanout 24
 set setup_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
+
+# spare islands beside the units, each on its unit's clock, and a grid over the rows between the lanes
+set spare_units {
+  apb           u_control.u_apb_regs.*               pclk
+  settings_pclk u_control.u_settings_sender.*        pclk
+  snapshot_pclk u_control.u_apb_regs.*snap*          pclk
+  settings_clk  u_control.u_settings_receiver.*      clk
+  snapshot_clk  u_control.u_snapshot.*               clk
+  counters      u_control.u_counters.*               clk
+  input         u_dispatch.u_input_slice.*           clk
+  parser        u_dispatch.u_chunk_parser.*          clk
+  cutter        u_dispatch.u_block_cutter.*          clk
+  links         u_dispatch.u_link_credit.*           clk
+  merge         u_collect.u_output_merge.*           clk
+  output        u_collect.u_output_slice.*           clk
+}
+set spare_grid {8 4}
+set spare_keepouts [list $wall_corner $notch]
+set spare_clearance 2.0
+set spare_unit_reach 30.0
 
 set image_width 2400
 

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/corners.tcl
+source flow/common/decap.tcl
 flow_begin zdec_lane
 set ::clock_tree_built 1
 load_corners cts
@@ -85,9 +86,14 @@ corner_summary global_route
 repair_design_rules $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 
-# hold repair also pads ends that already meet the margin, and those buffers crowd the bank channels
+# hold repair also pads ends that already meet the margin, and those buffers crowd the bank channels and
+# take the lane's room; options of the layout tool keep it to the ends that miss
+set hold_repair_options {}
+if {[file exists tools/route_hook.tcl]} {
+  source tools/route_hook.tcl
+}
 if {[sta::worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 }
 
 # timing repair sees no paths on the constant scan_en tree and sizes it down again
@@ -101,6 +107,15 @@ route_globally global_route_repaired
 estimate_parasitics -global_routing
 write_reports global_route_repaired
 corner_summary global_route_repaired
+
+# decap stays out of the tile-bank channels and their mouths, which carry every bank pin net
+set channels {}
+foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
+  set left_box [$left getBBox]
+  lappend channels [list [microns [$left_box xMax]] [microns [$left_box yMin]] \
+    [microns [[$right getBBox] xMin]] [expr {[microns [$left_box yMax]] + $mouth_height}]]
+}
+insert_level_decap $decap_target $decap_clock_share $channels
 save_stage global_route
 
 # vias stay inside M1 pins where they fit, because a stub between two M2 tracks is otherwise reached

@@ -50,10 +50,22 @@ set max_fanout 24
 set setup_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
+# spare islands on a grid over the core, clear of the SRAMs and of the tile-bank channels and their mouths
+set spare_units {}
+set spare_grid {4 5}
+set spare_keepouts {}
+set spare_clearance 4.0
+set spare_unit_reach 20.0
+
 # routing
 set bottom_layer M1
 set signal_layers M2-M5
 set clock_layers M2-M5
 set top_layer M5
+
+# decap in fF, a quarter of it beside the clock cells
+set decap_target 16950
+set decap_clock_share 0.25
+set decap_reach 3.0
 
 set image_width 1000
