@@ -16,6 +16,7 @@ include flow/Makefile.flow
 include flow/checks.mk
 include tools/equiv.mk
 include eco/eco.mk
+include eco/meco.mk
 
 # test inputs
 cases:

@@ -230,9 +230,11 @@ input stream to another source or resets the core:
    to its end first, so the wait lasts as long as the source takes to finish
    it, and longer while ``m_axis_tready`` holds the output back. Firmware
    should bound the wait. No beat is transferred from then on.
-#. Read the counters until one snapshot shows ``BLOCKS_OUT`` equal to
-   ``BLOCKS_IN``. Blocks already dispatched are still in the lanes when
-   ``STOPPED`` rises, and they leave only while ``m_axis_tready`` lets them.
+#. Read ``BLOCKS_IN`` once, then ``BLOCKS_OUT`` until it equals that value.
+   ``BLOCKS_IN`` no longer changes once ``STOPPED`` reads 1, so the two reads
+   compare as one snapshot would. Blocks already dispatched are still in the
+   lanes when ``STOPPED`` rises, and they leave only while ``m_axis_tready``
+   lets them.
 #. Switch the stream or reset the core. After a core reset the core fetches
    ``STOP`` = 1 again, so the stream stays stopped.
 #. Write ``CONTROL.STOP`` = 0 to resume. The first beat after the stop must

@@ -355,7 +355,8 @@ are never used.
      - RO
      - bit 0 ``CORE_READY``: the core is out of reset and holds the current
        settings; bit 1 ``SETTINGS_BUSY``: a settings update is on its way to
-       the core; bit 2 ``STOPPED``: ``STOP`` is in force and the input side is
+       the core (while the core is in reset it also reads 1 at times, as the
+       APB side offers the settings again); bit 2 ``STOPPED``: ``STOP`` is in force and the input side is
        idle (see Stopping the input, ``zdec_meco`` only). Other bits read 0.
    * - 0x010
      - ``CHUNKS``
@@ -481,10 +482,11 @@ state. An APB reset alone leaves it as it is, so ``STOPPED`` keeps showing the
 core's flag. A change
 of the flag at a rising ``clk`` edge reaches ``STATUS`` at the second or third
 rising ``pclk`` edge after it. In all, ``STOPPED`` reads 1 no later than one
-``clk`` cycle and three ``pclk`` cycles after the condition first holds, and 0
-no later than one ``clk`` cycle and three ``pclk`` cycles after ``STOP`` is
-cleared in the core or the core enters reset. A read that completes in
-between may return either value.
+``clk`` cycle and three ``pclk`` cycles after the condition first holds. It
+reads 0 no later than three ``pclk`` cycles after the flag clears, which is
+one ``clk`` cycle after ``STOP`` is cleared in the core, or the third rising
+``clk`` edge after ``rst_n`` falls. A read that completes in between may
+return either value.
 
 ``STOPPED`` shows only the input side. Blocks already dispatched are still
 decoding in the lanes, or waiting for ``m_axis_tready``, when it rises. While
@@ -529,8 +531,9 @@ Where requests meet
        ordinary update; ``s_axis_tready`` rises, ``STOPPED`` falls, and the
        stream resumes with no beat added or lost
    * - core reset while ``STOP`` is in force
-     - ``STOPPED`` reads 0 from at most three ``pclk`` cycles after the reset
-       reaches the core's flip-flops; after the release the core fetches
+     - ``STOPPED`` reads 0 from at most three ``pclk`` cycles after the flag
+       clears at the third rising ``clk`` edge after ``rst_n`` falls; after
+       the release the core fetches
        ``STOP`` = 1 with the other settings, keeps ``s_axis_tready`` at 0,
        and ``STOPPED`` reads 1 again
    * - ``STATUS`` read in the cycle in which ``STOPPED`` changes

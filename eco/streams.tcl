@@ -166,11 +166,11 @@ proc unlock_held_cells {} {
 
 # the router's detailed pass can stop on a pin that has lost its access point, on a net the ECO did
 # not touch; that net's wires are dropped as well and the pass runs again
-proc route_in_detail {drc_report} {
+proc route_in_detail {drc_report args} {
   for {set round 0} {$round < 3} {incr round} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::top_layer -verbose 1
+      detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::top_layer -verbose 1 {*}$args
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {

@@ -161,6 +161,56 @@ def test_engine_rules():
     assert engine.counter_values() == [1, 10, 10, 0, 1, 0, 0, 0]
 
 
+def test_stop_meco():
+    blocks = [model.encode_block([float(v) for v in range(64)], -8)] * 3
+    good = chunk_items(blocks, 40)
+    ready = model.STATUS_CORE_READY
+    stopped = ready | model.STATUS_STOPPED
+
+    # the base takes every beat and has no STOPPED
+    items = [("minexp", -8)] + good + [("control", 1)] + good
+    base = model.feed(items)
+    assert base.counter_values() == [2, 6, 6, 0, 0, 0, 0, 0]
+    assert base.status() == ready and not base.waiting
+
+    # the chunk in progress goes to its end, the next header waits
+    items = [("minexp", -8)] + good[:2] + [("control", 1)] + good[2:] + good
+    engine = model.feed(items, revision="zdec_meco")
+    assert engine.counter_values() == [1, 3, 3, 0, 0, 0, 0, 0]
+    assert engine.status() == stopped and len(engine.waiting) == len(good)
+
+    # a core reset clears the counters and keeps STOP
+    engine.core_reset()
+    assert engine.counter_values() == [0] * 8
+    assert engine.status() == stopped and len(engine.waiting) == len(good)
+    engine.write_control(0)
+    assert engine.counter_values() == [1, 3, 3, 0, 0, 0, 0, 0]
+    assert engine.status() == ready and not engine.waiting
+    assert [block.lane for block in engine.blocks] == [0, 1, 2, 0, 1, 2]
+
+    # an APB reset clears STOP, and the waiting chunk takes the reset MINEXP
+    items = [("minexp", -8), ("control", 1)] + good + [("apb_reset",)]
+    engine = model.feed(items, revision="zdec_meco")
+    assert engine.status() == ready and not engine.waiting
+    assert [d.minexp for d in engine.dispatches] == [model.MINEXP_RESET] * 3
+
+    # stopped with no beat since the reset, but not after a beat without tlast
+    engine = model.Engine(revision="zdec_meco")
+    engine.write_control(1)
+    assert engine.status() == stopped
+    engine.write_control(0)
+    engine.offer(5, 0, 0)
+    engine.write_control(1)
+    assert engine.status() == ready
+    engine.offer(6, 1, 0)
+    assert engine.status() == stopped
+    assert engine.counter_values()[7] == 2
+
+    # without register writes the two revisions agree
+    items = [("minexp", -8)] + good + good[:3] + good
+    assert model.run(items) == model.run(items, revision="zdec_meco")
+
+
 def read_hex(path):
     with open(path) as handle:
         lines = handle.read().split("\n")

@@ -19,6 +19,8 @@ MAX_BLOCKS = 64
 MAX_BLOCK_BITS = 8064
 MAX_PAYLOAD_BITS = MAX_BLOCKS * MAX_BLOCK_BITS
 MINEXP_RESET = -1074
+STATUS_CORE_READY = 1
+STATUS_STOPPED = 4
 BEAT_BITS = 512
 INDEX_ENTRIES = 16
 
@@ -585,7 +587,12 @@ class _Chunk:
 
 
 class Engine:
-    """The whole engine: feed beats and MINEXP writes in order.
+    """The whole engine: feed beats and register writes in order.
+
+    revision "zdec_meco" adds CONTROL.STOP at chunk boundaries and
+    STATUS.STOPPED. Beats are then offered with offer(): one offered while
+    STOP holds the input waits in `waiting`, in order, until STOP is cleared.
+    The base revision takes every beat, as before, and reads STATUS bit 2 as 0.
 
     Decisions the interface document leaves to the reader:
     - BEATS_DISCARDED counts the beats after the one on which a header error
@@ -595,25 +602,64 @@ class Engine:
       chunk truncated on its header or index beats is counted in TRUNCATED
       only.
     - A truncated chunk that received no payload beat outputs no block.
+    - STOP holds the input only after a beat with tlast, or before the first
+      beat since the core reset, as the condition for STOPPED reads. Beats
+      without tlast after a header error or outside a chunk keep it open.
     """
 
-    def __init__(self, lanes=LANES, rounding="nearest"):
+    def __init__(self, lanes=LANES, rounding="nearest", revision="zdec"):
         self.lanes = lanes
         self.rounding = rounding
+        self.revision = revision
         self.minexp = MINEXP_RESET
+        self.stop = False
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.blocks = []
         self.dispatches = []
+        self.waiting = []
         self.state = "header"
         self.chunk = None
+        self.closed = True
 
     def write_minexp(self, value):
         self.minexp = sign_extend(value, 12)
+
+    def write_control(self, value):
+        self.stop = bool(value & 1)
+        self._take_waiting()
+
+    def stopped(self):
+        return self.revision == "zdec_meco" and self.stop and self.closed
+
+    def status(self):
+        return STATUS_CORE_READY | (STATUS_STOPPED if self.stopped() else 0)
+
+    def core_reset(self):
+        """Counters cleared and the parser between chunks; settings kept,
+        since the core fetches them again."""
+        self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+        self.state = "header"
+        self.chunk = None
+        self.closed = True
+
+    def apb_reset(self):
+        self.minexp = MINEXP_RESET
+        self.stop = False
+        self._take_waiting()
+
+    def offer(self, tdata, tlast, tuser):
+        self.waiting.append((tdata, tlast, tuser))
+        self._take_waiting()
+
+    def _take_waiting(self):
+        while self.waiting and not self.stopped():
+            self.beat(*self.waiting.pop(0))
 
     def counter_values(self):
         return [self.counters[name] & 0xFFFFFFFF for name in COUNTER_NAMES]
 
     def beat(self, tdata, tlast, tuser):
+        self.closed = bool(tlast)
         if tuser:
             if self.state == "chunk":
                 self._end_truncated()
@@ -727,22 +773,29 @@ class Engine:
                 break
 
 
-def feed(items, lanes=LANES, rounding="nearest"):
+def feed(items, lanes=LANES, rounding="nearest", revision="zdec"):
     """An engine that has taken a list of items.
 
-    Items are ('beat', tdata, tlast, tuser), ('minexp', value) and
-    ('drain',).
+    Items are ('beat', tdata, tlast, tuser), ('minexp', value), ('drain',),
+    and ('control', value), ('core_reset',) and ('apb_reset',). A beat is
+    offered, so that on zdec_meco it may wait for STOP to clear.
     """
-    engine = Engine(lanes, rounding)
+    engine = Engine(lanes, rounding, revision)
     for item in items:
         if item[0] == "beat":
-            engine.beat(item[1], item[2], item[3])
+            engine.offer(item[1], item[2], item[3])
         elif item[0] == "minexp":
             engine.write_minexp(item[1])
+        elif item[0] == "control":
+            engine.write_control(item[1])
+        elif item[0] == "core_reset":
+            engine.core_reset()
+        elif item[0] == "apb_reset":
+            engine.apb_reset()
     return engine
 
 
-def run(items, lanes=LANES, rounding="nearest"):
+def run(items, lanes=LANES, rounding="nearest", revision="zdec"):
     """Output blocks in dispatch order and counter values in register order."""
-    engine = feed(items, lanes, rounding)
+    engine = feed(items, lanes, rounding, revision)
     return engine.blocks, engine.counter_values()

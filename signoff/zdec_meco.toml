@@ -1,0 +1,98 @@
+include = "signoff/zdec.limits.toml"
+design = "designs/zdec_meco.json"
+patience = 3
+
+[vars]
+meco = "build/zdec_meco"
+
+[files]
+synth = "$meco/synth/synth.v"
+def = "$meco/final.def"
+gds = "$meco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zdec_shift.sdc"]
+
+[[macro]]
+name = "zdec_lane"
+lef = "build/zdec_lane/views/zdec_lane.lef"
+gds = "build/zdec_lane/final.gds"
+lib = { slow = "build/zdec_lane/views/zdec_lane_ss.lib", typical = "build/zdec_lane/views/zdec_lane_tt.lib", fast = "build/zdec_lane/views/zdec_lane_ff.lib" }
+report = "build/signoff/zdec_lane/report.json"
+
+[[macro]]
+name = "sram2p_128x64"
+lef = "macros/sram2p_128x64.lef"
+lib = { typical = "macros/sram2p_128x64_tt.lib" }
+model = ["macros/sram2p_128x64.sv"]
+
+[[macro]]
+name = "sram2p_64x64"
+lef = "macros/sram2p_64x64.lef"
+lib = { typical = "macros/sram2p_64x64_tt.lib" }
+model = ["macros/sram2p_64x64.sv"]
+
+[sim]
+models = ["tb/models/ICGx2_ASAP7_75t_R.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_regs.snap_req", "u_control.u_settings_receiver.fetch_request",
+        "u_control.u_settings_receiver.settings_ack", "u_control.u_settings_sender.settings_req",
+        "u_control.u_snapshot.snap_ack"]
+reason = "requests and acknowledges of the settings and counter-snapshot handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_stop_flag.stopped"]
+reason = "the core's stop flag, a level that STATUS reads through a two-stage synchronizer in the pclk domain; a read that meets a change may return either value"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_settings_sender.settings_word"]
+to = ["u_control.u_settings_receiver.minexp", "u_control.u_settings_receiver.stop"]
+reason = "the settings word holds still from its request to its acknowledge, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_snapshot.snapshot", "u_control.u_snapshot.snap_loaded"]
+to = ["prdata", "pslverr"]
+reason = "the snapshot and its flag hold still from the acknowledge to the next request, and a read returns them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets enter through two-stage synchronizers in their own domains; presetn also clears the two-stage start guard of the settings handshake, which it releases through the guard's two flip-flops"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]",
+         "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]",
+         "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the widest writable field, MINEXP, holds bits 11:0, and writes ignore the rest of pwdata"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the flow after synthesis"
+
+# scan ports carry nothing in functional mode, so the outside keeps only 50 ps
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+
+# a metal-only revision of the base's routed top: the same cells in the same places, fill included, with
+# the lanes, ports, pins, outline and clock tree as they stand; only wires and vias change
+[frozen]
+start = "build/zdec/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "STATUS.STOPPED is built from spare cells already placed and clocked in the base"
