@@ -33,8 +33,9 @@ $(MECO_LAYOUT)/synth/synth.v: $(MECO_LAYOUT)/synth/inputs.sha256
 	@rm -f $@
 	$(GATESYN) $(SYNTH_SCRIPT) $(MECO_SYNTH_ARGS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-# the project's equivalence step: the revision's routed netlist against the patched RTL, with the base's
-# synthesis stages as hints, since the revision keeps the base's cells
+# the project's equivalence step: the revision's routed netlist against the patched RTL, with the stages of
+# the patched RTL's synthesis as hints (with the base's stages, whose names follow the unpatched RTL, the
+# search ran out of its budget undecided)
 MECO_EQUIV := $(CHECK_BUILD)/meco_checks/equiv
 
 $(MECO_EQUIV)/in/ref.v: $(MECO_SRC)/patched
@@ -43,10 +44,10 @@ $(MECO_EQUIV)/in/ref.v: $(MECO_SRC)/patched
 		--findings $(MECO_EQUIV)/ref.findings -o $@ $(MECO_TOP_SOURCES) > $(MECO_EQUIV)/ref.log 2>&1 \
 		|| { tail -n 20 $(MECO_EQUIV)/ref.log; exit 1; }
 
-$(MECO_EQUIV)/in/net.v: $(MECO_LAYOUT)/final.def tools/equiv/drop_ports.py
+$(MECO_EQUIV)/in/net.v: $(MECO_LAYOUT)/final.def $(MECO_LAYOUT)/synth/synth.v tools/equiv/drop_ports.py
 	@mkdir -p $(@D)
 	rm -rf $(@D)/stages
-	cp -r $(FLOW_BUILD)/zdec/synth/stages $(@D)/stages
+	cp -r $(MECO_LAYOUT)/synth/stages $(@D)/stages
 	$(PYTHON) tools/equiv/drop_ports.py --top zdec --port scan_out $(MECO_LAYOUT)/final.v $@
 
 $(MECO_EQUIV)/job.yaml: tools/equiv/zdec.yaml
