@@ -7,7 +7,7 @@ FLOW_BUILD ?= build
 FLOW_GRADE ?=
 GRADE := $(if $(FLOW_GRADE),_$(FLOW_GRADE))
 
-.PHONY: all ci ci-base ci-1200 signoff signoff-base signoff-1200 cases check-cases model-check bench early floorplan-check mutants clean
+.PHONY: all ci ci-base ci-1200 ci-meco signoff signoff-base signoff-1200 cases check-cases model-check bench early floorplan-check mutants clean
 
 all: ci
 
@@ -55,10 +55,14 @@ GRADE_1200 := FLOW_BUILD=build/grade_1200 FLOW_GRADE=1200
 LAYOUT_CHECKS := early floorplan-check route flow-check port-clocks scan-sim vt-share spare-check spare-check-fails equiv
 
 ci:
-	$(MAKE) -j2 ci-base ci-1200
+	$(MAKE) -j3 ci-base ci-1200 ci-meco
 
 ci-base:
-	$(MAKE) -j1 check-cases model-check bench bench-four-state xcheck mutants $(LAYOUT_CHECKS) eco-checks
+	$(MAKE) -j1 check-cases model-check bench bench-four-state xcheck mutants $(LAYOUT_CHECKS) eco-checks meco-checks
+
+# the metal-only revision's bench, coverage and mutants need no layout, so they run beside the others
+ci-meco:
+	$(MAKE) -j1 meco-bench meco-bench-four-state meco-mutants
 
 ci-1200:
 	$(MAKE) -j1 $(GRADE_1200) $(LAYOUT_CHECKS)
@@ -72,11 +76,12 @@ signoff:
 	$(MAKE) -j2 signoff-base signoff-1200
 
 signoff-base:
-	$(MAKE) -j1 route handoff eco handoff-eco
+	$(MAKE) -j1 route handoff eco handoff-eco meco handoff-meco
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec_eco.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) -j1 $(OWN_CHECKS) eco-checks eco-flat-timing
+	$(SIGNOFF) run signoff/zdec_meco.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) -j1 $(OWN_CHECKS) eco-checks eco-flat-timing meco-checks meco-flat-timing
 
 signoff-1200:
 	$(MAKE) -j1 $(GRADE_1200) route handoff

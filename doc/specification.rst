@@ -936,3 +936,56 @@ the rows directly above and below each cell of the stream cones (3,010 of
 the base's 37,578 cells), which gives way to the repair's buffers. With all
 of it in place the repair's buffers were pushed out of the cones, and setup
 at SS came out at -0.5 ps.
+
+Metal-only revision
+-------------------
+
+The revision ``zdec_meco`` adds ``STATUS.STOPPED`` (Kalispell-ZDEC interface,
+Stopping the input) to the base top at 1.05 GHz in metal and via layers
+alone. It is made on the routed base, whose cells, places, fill, ports, pins,
+outline, lanes and clock tree it keeps. Its RTL is the base's with the patch
+of ``eco/meco/``, and its sign-off configuration freezes the base with
+``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``.
+
+The change is built from spares as the RTL patch gives it. Because the scan
+flops have only an inverted output, each condition input is taken from the
+``QN`` of its register, and the condition is a tree of NAND2 and NOR2 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - logic
+     - spare cells
+   * - stop condition at the core
+     - 5 NAND2, 4 NOR2 and an inverter over settings valid, ``STOP``,
+       between chunks, ``s_axis_tready``, the input slice's two beats, the
+       parser's three state bits, the cutter's chunk flag and the core reset
+   * - ``stopped`` flop
+     - a ``clk`` spare flop, stitched into the nearest ``clk`` chain
+   * - two-stage synchronizer
+     - two ``pclk`` spare flops, each behind an inverter, so that every
+       register holds its RTL value as synthesis builds the other
+       synchronizers
+   * - ``STATUS`` bit 2
+     - 3 NOR2 and 3 inverters: the base's read data of bit 2, or a read of
+       ``STATUS`` (``pwrite`` low and the address decode of 0x00C) with the
+       synchronized flag
+
+Each gate takes the free spare of its kind nearest to the mean place of its
+inputs' drivers, and each flop the free spare flop on the right clock
+nearest to its data input. The core reset is taken from the copy of its
+repair tree nearest to its gate. The three flops take the names of the RTL
+registers that they hold, so that equivalence pairs them by name, and the
+stage lists each with its spare name for the spare check.
+
+The ``stopped`` flop goes between the two neighbours of a ``clk`` chain that
+it lengthens least, with its scan enable from the later neighbour's net; the
+stage writes the chain list with it. The synchronizer's flops stay off the
+chains.
+
+Only the nets whose pins changed are routed again. The router moves nearby
+wires to make way, so every other net with wiring within 5 um of the changed
+pins is held for the route as special wiring (a copy of its own shapes, taken
+away afterwards), and a check compares every net's wiring with the base's.

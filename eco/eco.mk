@@ -13,7 +13,7 @@ eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 eco-route: $(ECO_BUILD)/final.def
 
 $(ECO_BUILD)/stamps/eco.sha256: $(ECO_BASE)/final.odb $(ECO_BASE)/reports/scan_chains.txt $(ECO_PINS) $(ECO_SDC) \
-		eco/eco.tcl eco/settings.tcl eco/streams.tcl flow/zdec/settings.tcl flow/common/pins.tcl \
+		eco/eco.tcl eco/settings.tcl eco/streams.tcl $(wildcard tools/route_hook.tcl tools/eco_hook.tcl) flow/zdec/settings.tcl flow/common/pins.tcl \
 		flow/common/finish.tcl flow/common/spares.tcl flow/common/decap.tcl $(FLOW_LAYOUT_COMMON) flow-stamp-force
 	$(call flow_stamp,$(eco_env))
 

@@ -48,13 +48,26 @@ lock_held_cells
 # on the base) would stop setup repair, which takes back any step that leaves hold missed
 open_hold_misses $eco_hold_margin
 repair_design_rules $slew_margin
+
+# hold repair also pads ends that already meet the margin, and its buffers on the input stream's paths
+# cost them the setup that the revision's 480 ps budget leaves; options of the layout tool keep it to the
+# ends that miss
+set hold_repair_options {}
+if {[file exists tools/route_hook.tcl]} {
+  source tools/route_hook.tcl
+}
 if {[sta::worst_slack -min] < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+}
+
+# the cones have room to spare, so setup repair may spend more area on each step than the tool's default
+if {[file exists tools/eco_hook.tcl]} {
+  source tools/eco_hook.tcl
 }
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
   -sequence $eco_setup_moves
 if {[sta::worst_slack -min] < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 }
 detailed_placement
 unlock_held_cells

@@ -79,3 +79,72 @@ $(MECO_LAYOUT)/final.gds: $(MECO_LAYOUT)/stamps/gds.sha256
 		-rd gds="$(FLOW_CELL_GDS) $(FLOW_BUILD)/zdec_lane/final.gds" -rd black_boxes="sram2p_*" > $(MECO_LAYOUT)/gds.log 2>&1 \
 		|| { tail -n 20 $(MECO_LAYOUT)/gds.log; exit 1; }
 
+
+# the revision's checks, each on its files by name: flow reports, pin order, spares, scan shift through
+# every chain (the stopped flop lengthens one), port clocks, equivalence with the patched RTL and flat timing
+MECO_CHECKS := $(CHECK_BUILD)/meco_checks
+
+$(MECO_CHECKS)/scan_sim/scan_tb.f: $(MECO_LAYOUT)/final.def $(FLOW_BUILD)/zdec_lane/final.def $(SCAN_BENCH)
+	$(PYTHON) scripts/gen_scan_tb.py --top zdec --netlist $(MECO_LAYOUT)/final.v \
+		--chains $(MECO_LAYOUT)/reports/scan_chains.txt \
+		--lane-netlist $(FLOW_BUILD)/zdec_lane/final.v \
+		--lane-chains $(FLOW_BUILD)/zdec_lane/reports/scan_chains.txt --macros $(FLOW_MACROS) --out $(@D)
+
+$(MECO_LAYOUT)/reports/port_clocks_ss.txt $(MECO_LAYOUT)/reports/port_clocks_ff.txt &: $(MECO_LAYOUT)/final.def \
+		scripts/port_clocks.tcl
+	$(call layout_script,$(meco_env) PORT_CLOCKS_LEVEL=zdec PORT_CLOCKS_CORNER=ss,scripts/port_clocks.tcl,$(MECO_LAYOUT)/port_clocks_ss.log)
+	$(call layout_script,$(meco_env) PORT_CLOCKS_LEVEL=zdec PORT_CLOCKS_CORNER=ff,scripts/port_clocks.tcl,$(MECO_LAYOUT)/port_clocks_ff.log)
+
+meco-checks: $(MECO_LAYOUT)/final.def $(MECO_CHECKS)/scan_sim/scan_tb.f $(MECO_LAYOUT)/reports/port_clocks_ss.txt
+	$(SIGNOFF) run $(MECO_CONFIG) --early $(MECO_LAYOUT)/final.def
+	$(PYTHON) scripts/check_flow.py --pending signoff/pending zdec_meco=$(MECO_LAYOUT)/reports/final.checks.txt
+	$(PYTHON) scripts/check_floorplan.py zdec --def $(MECO_LAYOUT)/final.def --only pin-order
+	$(PYTHON) scripts/check_spares.py zdec $(MECO_LAYOUT)/final.def --record $(MECO_BASE)/reports/spares.txt \
+		--renamed $(MECO_LAYOUT)/reports/spares_used.txt
+	@cat $(MECO_LAYOUT)/reports/wires.txt | grep -v '^outside'
+	@$(call scan_shift,$(MECO_CHECKS)/scan_sim)
+	@$(MAKE) --no-print-directory meco-equiv
+	@for report in $(MECO_LAYOUT)/reports/port_clocks_ss.txt $(MECO_LAYOUT)/reports/port_clocks_ff.txt; do echo "$$report"; cat "$$report"; done
+
+# flat timing of the revision: its top with every lane's netlist and parasitics, against the base's
+# constraints by mode
+meco-flat-timing: $(MECO_LAYOUT)/final.def
+	$(MAKE) --no-print-directory -o $(MECO_LAYOUT)/final.v -o $(MECO_LAYOUT)/final.spef flat-timing \
+		FLAT_TOP_NETLIST=$(MECO_LAYOUT)/final.v FLAT_TOP_SPEF=$(MECO_LAYOUT)/final.spef \
+		FLAT_BUILD=$(CHECK_BUILD)/flat_meco
+
+# hand-off views of the revision, as the base's
+MECO_HANDOFF := $(FLOW_BUILD)/handoff_meco
+MECO_HANDOFF_FILES := $(MECO_HANDOFF)/zdec.gds $(MECO_HANDOFF)/zdec.lef $(MECO_HANDOFF)/zdec.v $(MECO_HANDOFF)/zdec.spef \
+	$(MECO_HANDOFF)/zdec_lane.v $(MECO_HANDOFF)/zdec_lane.spef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(MECO_HANDOFF)/zdec_$(corner).lib) \
+	$(MECO_HANDOFF)/zdec_func.sdc $(MECO_HANDOFF)/zdec_shift.sdc
+
+.PHONY: handoff-meco
+handoff-meco: $(MECO_HANDOFF_FILES)
+
+$(MECO_HANDOFF)/zdec.lef $(MECO_HANDOFF)/zdec_ss.lib &: $(MECO_LAYOUT)/final.def flow/common/views.tcl flow/zdec/views.tcl \
+		scripts/lef_outline.py
+	$(call flow_stage,zdec,views,$(meco_env) FLOW_CORNER=ss FLOW_VIEWS=$(MECO_HANDOFF),views_meco_ss)
+	$(PYTHON) scripts/lef_outline.py --def $(MECO_LAYOUT)/final.def --layers M7 $(MECO_HANDOFF)/zdec.lef
+
+$(MECO_HANDOFF)/zdec_%.lib: $(MECO_LAYOUT)/final.def flow/common/views.tcl flow/zdec/views.tcl
+	$(call flow_stage,zdec,views,$(meco_env) FLOW_CORNER=$* FLOW_VIEWS=$(MECO_HANDOFF),views_meco_$*)
+
+$(MECO_HANDOFF)/zdec.gds: $(MECO_LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(MECO_HANDOFF)/zdec.v $(MECO_HANDOFF)/zdec.spef &: $(MECO_LAYOUT)/final.def
+	@mkdir -p $(@D)
+	cp $(MECO_LAYOUT)/final.v $(MECO_HANDOFF)/zdec.v
+	cp $(MECO_LAYOUT)/final.spef $(MECO_HANDOFF)/zdec.spef
+
+$(MECO_HANDOFF)/zdec_lane.v $(MECO_HANDOFF)/zdec_lane.spef &: $(FLOW_BUILD)/zdec_lane/final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/zdec_lane/final.v $(MECO_HANDOFF)/zdec_lane.v
+	cp $(FLOW_BUILD)/zdec_lane/final.spef $(MECO_HANDOFF)/zdec_lane.spef
+
+$(MECO_HANDOFF)/zdec_%.sdc: constraints/zdec_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@

@@ -110,6 +110,16 @@ write_spef $out/final.spef
 read_spef $out/final.spef
 write_reports final
 corner_summary final
+
+# the new paths: into and out of the three flops, and STATUS bit 2
+set report $out/reports/meco_paths.rpt
+set flops [list $core_flop $stage1 $stage2]
+foreach flop $flops {
+  report_checks -path_delay max -to [get_pins [$flop getName]/D] -format full -digits 1 >> $report
+  report_checks -path_delay min -to [get_pins [$flop getName]/D] -format full -digits 1 >> $report
+}
+report_checks -path_delay max -to [get_ports {prdata[2]}] -format full -digits 1 >> $report
+report_checks -path_delay min -through [get_pins [$core_flop getName]/SI] -format full -digits 1 >> $report
 write_flow_checks final $out/reports/final_drc.rpt
 
 write_base_check $start $out/reports/base_cells.txt

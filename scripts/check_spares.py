@@ -53,11 +53,16 @@ def read_record(path):
     return record
 
 
-def read_spares(path):
+def read_spares(path, renamed=None):
+    """Spare components by name; a spare that a metal-only revision renamed counts under its spare name."""
+    renamed = renamed or {}
     spares = {}
     units = None
     inside = False
     for line in open(path):
+        words = line.split()
+        if inside and len(words) > 1 and words[0] == "-" and words[1] in renamed:
+            line = line.replace(words[1], renamed[words[1]], 1)
         if units is None and line.startswith("UNITS DISTANCE MICRONS"):
             units = int(line.split()[3])
         elif line.startswith("COMPONENTS"):
@@ -82,11 +87,21 @@ def main():
     parser.add_argument("--record", required=True, help="spares.txt written by the level's placement")
     parser.add_argument("--grade", default="")
     parser.add_argument("--unplaced", action="store_true", help="the DEF is from before legalization: places are not held")
+    parser.add_argument("--renamed", help="spares_used.txt of a metal-only revision, whose used flops carry their register's name")
     args = parser.parse_args()
+
+    renamed = {}
+    if args.renamed:
+        for line in open(args.renamed):
+            words = line.split()
+            if words and "=" in words[0]:
+                spare, register = words[0].split("=", 1)
+                renamed[register.replace("[", "\\[").replace("]", "\\]")] = spare
+                renamed[register] = spare
 
     wanted, keepouts = read_settings(args.level, args.grade)
     record = read_record(args.record)
-    spares, units = read_spares(args.def_file)
+    spares, units = read_spares(args.def_file, renamed)
     hold_places = not args.unplaced and record.get("stage") == "detail_place"
     faults = []
 

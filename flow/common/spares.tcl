@@ -131,7 +131,8 @@ proc tie_net {island kind} {
   foreach {name master pin} $::spare_ties {
     if {$name eq $kind} {
       set inst [odb::dbInst_create $block [$db findMaster $master] spare_${island}_$name]
-      set net [odb::dbNet_create $block spare_${island}_$name]
+      # a net named as its tie cell leaves the net without parasitics in the timer's SPEF reader
+      set net [odb::dbNet_create $block spare_${island}_${name}_net]
       [$inst findITerm $pin] connect $net
       return [list $inst $net]
     }

@@ -49,8 +49,7 @@ foreach mouth $mouths {
   odb::dbBlockage_destroy $mouth
 }
 
-# 6 um channels between facing tile banks overflow on M2-M5 by a few tracks at any adjustment,
-# so there M1 takes signal wires too (bottom_layer), and the upper layers keep their whole capacity
+# signal wires from bottom_layer up, with every layer's whole capacity
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 set_global_routing_layer_adjustment $bottom_layer 0.0
 set_global_routing_layer_adjustment M3-$top_layer 0.0

@@ -57,8 +57,9 @@ set spare_keepouts {}
 set spare_clearance 4.0
 set spare_unit_reach 20.0
 
-# routing
-set bottom_layer M1
+# routing; an M1 wire that crosses a pin's arm at a cell's via 0 breaks V0.M1.AUX.3, which the router
+# does not check, so signal wires start on M2
+set bottom_layer M2
 set signal_layers M2-M5
 set clock_layers M2-M5
 set top_layer M5
