@@ -113,6 +113,7 @@ corner_summary final
 
 # the new paths: into and out of the three flops, and STATUS bit 2
 set report $out/reports/meco_paths.rpt
+file delete -force $report
 set flops [list $core_flop $stage1 $stage2]
 foreach flop $flops {
   report_checks -path_delay max -to [get_pins [$flop getName]/D] -format full -digits 1 >> $report

@@ -43,28 +43,28 @@ zdec_eco,synth_cells,56072
 zdec_eco,timed_endpoints,67440
 zdec_eco,wire_length_um,872843
 zdec_lane,bench_cycles_per_block,115
-zdec_lane,cell_area_um2,4549.25
+zdec_lane,cell_area_um2,4583.84
 zdec_lane,core_area_um2,10323.3
 zdec_lane,die_area_um2,10773.5
 zdec_lane,excepted_endpoints,0
 zdec_lane,exceptions,2
-zdec_lane,hold_slack_ns,0.004711
+zdec_lane,hold_slack_ns,0.006264
 zdec_lane,period_ns,0.952
-zdec_lane,power_mw,19.5657
-zdec_lane,setup_slack_ns,0.037001
+zdec_lane,power_mw,19.5849
+zdec_lane,setup_slack_ns,0.035665
 zdec_lane,synth_cells,23118
 zdec_lane,timed_endpoints,28756
-zdec_lane,wire_length_um,172326
+zdec_lane,wire_length_um,173621
 zdec_lane_1200,bench_cycles_per_block,115
-zdec_lane_1200,cell_area_um2,4590.21
+zdec_lane_1200,cell_area_um2,4625.2
 zdec_lane_1200,core_area_um2,10362.4
 zdec_lane_1200,die_area_um2,10813.3
 zdec_lane_1200,excepted_endpoints,0
 zdec_lane_1200,exceptions,2
-zdec_lane_1200,hold_slack_ns,0.003977
+zdec_lane_1200,hold_slack_ns,0.005519
 zdec_lane_1200,period_ns,0.833
-zdec_lane_1200,power_mw,22.7352
-zdec_lane_1200,setup_slack_ns,0.03311
+zdec_lane_1200,power_mw,22.8118
+zdec_lane_1200,setup_slack_ns,0.035888
 zdec_lane_1200,synth_cells,23166
 zdec_lane_1200,timed_endpoints,28756
-zdec_lane_1200,wire_length_um,182986
+zdec_lane_1200,wire_length_um,184842

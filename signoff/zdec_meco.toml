@@ -95,4 +95,5 @@ output_ns = [0.0, 0.05]
 [frozen]
 start = "build/zdec/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "STATUS.STOPPED is built from spare cells already placed and clocked in the base"
+except = ["spare_*_flop*", "u_control.u_stop_flag.stopped*", "u_control.u_apb_regs.u_stopped_sync.stage*"]
+reason = "STATUS.STOPPED is built from spare cells already placed and clocked in the base; the three spare flops that it uses take the names of the RTL registers that they hold, on the same clock leaves and in the same places, and clock_tree compares sinks by name (the first run read them as three removed and three added sinks), while base_layers and the project's spare check still hold every spare flop's master and place"
