@@ -188,7 +188,8 @@ specification and RTL patch were written. Findings 16 to 20 came from it.
      - ``STOPPED`` also waits for the cutter to dispatch every block, and the
        integration notes' sequence waits for a snapshot with ``BLOCKS_OUT``
        equal to ``BLOCKS_IN`` before a core reset.
-     - bench run ``stop_drain``
+     - bench run ``stop_resets`` of ``zdec_meco`` (drain sequence, then a
+       core reset)
    * - 17
      - With back-to-back chunks and ``STOP`` in force, the registered
        ``s_axis_tready`` let the next header in the cycle after ``tlast``
@@ -197,7 +198,8 @@ specification and RTL patch were written. Findings 16 to 20 came from it.
      - high
      - ``STOPPED`` needs ``s_axis_tready`` low and the input slice empty, and
        it stays 1 while ``STOP`` stays in force.
-     - bench run ``stop_boundary``
+     - bench run ``stop_input`` of ``zdec_meco`` (``STOP`` in every cycle
+       around a back-to-back boundary)
    * - 18
      - ``STOP`` applied only with the next chunk header, so on an idle stream
        ``STOPPED`` never rose, and after an APB reset alone the cleared
@@ -205,7 +207,8 @@ specification and RTL patch were written. Findings 16 to 20 came from it.
      - medium
      - ``STOP`` takes effect at the next chunk boundary as soon as its update
        reaches the core. Only ``minexp`` waits for a header.
-     - bench runs ``stop_idle`` and ``stop_apb_reset``
+     - bench runs ``stop_input`` (idle stream) and ``stop_resets`` (APB
+       reset alone) of ``zdec_meco``
    * - 19
      - A dont_touch spare flop stops the tree builder, and spare flops with
        tied clocks would add sinks to the frozen tree in the metal revision.
@@ -246,7 +249,7 @@ the RTL patch and the stage were written. Findings 21 to 25 came from it.
      - No change to the released input slice: the interface document states
        that such a beat opens a chunk for ``STOP``, and that a header which
        cuts a chunk short belongs to the chunk in progress.
-     - bench run ``stop_boundary`` (``STOPPED`` only after ``tlast``)
+     - no bench run; listed as open in the README
    * - 22
      - The stop condition joins the cutter's state with the input slice's
        and ``STOP``. Across the top (hub to west edge, about 350 um) one x1
@@ -263,7 +266,7 @@ the RTL patch and the stage were written. Findings 21 to 25 came from it.
      - low
      - The interface document and the drain sequence say so, and firmware
        bounds the wait.
-     - bench run ``stop_drain`` (output held back)
+     - bench run ``stop_resets`` of ``zdec_meco`` (output held back)
    * - 24
      - Spare flops beside a gated branch would be clocked only with that
        branch.

@@ -1,0 +1,291 @@
+Metal-only revision zdec_meco: STATUS.STOPPED from spares
+=======================================================
+
+The revision is made by ``make meco`` (``eco/meco.tcl``) on the base's routed
+top, into ``build/zdec_meco/``. Its RTL is the base's with
+``eco/meco/rtl.patch``, and its bench the released one with
+``eco/meco/tb.patch``, both applied to a copy in ``build/meco/src/``. The
+figures below come from the working tree of commit 123e791 and the runs named
+with them. The revision has not yet had a full sign-off run.
+
+Bench, coverage and mutants
+---------------------------
+
+The bench's new runs were written from the interface document (Stopping the
+input, Where requests meet) and the integration notes, not from the patch.
+The sign-off command allows 12 runs a design, so the revision's bench keeps
+ten of the base's twelve (the second seeds of ``core_reset`` and
+``both_resets`` run on the base only, whose reset logic the patch leaves as
+it is) and adds two runs of three sequences each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - sequences
+   * - ``stop_input``
+     - ``STOP`` on an idle stream, after power-on, after a core reset and
+       after traffic; ``STOP`` written so that its update lands in every
+       cycle from 6 before to 2 after a back-to-back chunk boundary, with
+       no header of the next chunk taken once ``STOPPED`` reads 1; ``STATUS``
+       read in every ``pclk`` cycle from 3 before to 8 after each change of
+       ``STOPPED`` (rising, falling, at a core reset)
+   * - ``stop_resets``
+     - the drain sequence with ``m_axis_tready`` held low for 1,500 to 3,000
+       cycles, then a core reset and the next chunk; an APB reset alone
+       while ``STOPPED`` is 1; core resets of 8 to 300 cycles with ``STOP``
+       in force, with an access in the first cycle after each reset ends
+
+The released ``registers`` run read ``STATUS`` as 1 while ``STOP`` was in
+force and the input idle. On this revision ``STOPPED`` is 1 there, so the
+patch changes that one expected value to 5, as the interface document gives
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check (sign-off command, ``--only``)
+     - result
+   * - bench, 12 runs
+     - pass, 115 cycles a block, as the base
+   * - coverage
+     - pass, 99.62% of lines and 99.19% of branches; the four lines not
+       reached are the base's
+   * - mutants
+     - pass, 30 of 30 (all) and 20 of 20 (control); two of them lie in the
+       new logic (the stop condition and the input-idle term), both caught
+   * - the six sequences on the released RTL
+     - each fails (``STOPPED`` never reads 1), so their checks can fail
+   * - four-state simulator, 12 runs
+     - pass
+
+Stage
+-----
+
+1. The base's routed database is read with its fill. Every cell's master,
+   place and orientation is recorded.
+2. Each gate of the change takes the free spare of its kind nearest to the
+   mean place of its inputs' drivers, and each flop the free spare flop on
+   the right clock nearest to its data input. The core reset is taken from
+   the copy of its repair tree nearest to its gate.
+3. The spares' inputs leave their tie nets for the change's nets. The three
+   flops take the names of the RTL registers that they hold.
+4. The ``stopped`` flop goes into the ``clk`` chain whose neighbours it
+   lengthens least, with its scan enable from the later neighbour.
+5. The 47 nets whose pins changed lose their wires. Every other net with
+   wiring within 5 um of the changed pins (19,455 nets) is held for the
+   route as special wiring, a copy of its own shapes. The router then wires
+   the 47 nets, the copies go again, and the router's check runs on the
+   result.
+6. No fill is placed. The final database, DEF, netlist, parasitics and
+   reports are written as the base's final stage writes them.
+
+The router moved one wire of a neighbour (net11769, an M3 stub shifted by
+72 nm) to make way for a new net in the first run, and again with
+dont_touch on every other net and with every other net routed first. Held as
+special wiring, no other net moves.
+
+Spares used
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 30
+
+   * - spare
+     - cell
+     - place (um)
+     - net driven
+   * - ``spare_settings_pclk_nand0``
+     - NAND2x1
+     - 72.1, 165.4
+     - ``meco_valid_not_ready``
+   * - ``spare_parser_nand0``
+     - NAND2x1
+     - 38.6, 164.3
+     - ``meco_slice_empty``
+   * - ``spare_snapshot_pclk_nor1``
+     - NOR2x1
+     - 62.6, 167.8
+     - ``meco_slice_idle``
+   * - ``spare_cutter_nand0``
+     - NAND2x1
+     - 69.4, 145.4
+     - ``meco_state_low``
+   * - ``spare_snapshot_pclk_nand0``
+     - NAND2x1
+     - 65.8, 167.5
+     - ``meco_state_high_idle``
+   * - ``spare_settings_pclk_nor1``
+     - NOR2x1
+     - 69.1, 165.9
+     - ``meco_parser_idle``
+   * - ``spare_snapshot_pclk_nand1``
+     - NAND2x1
+     - 66.2, 167.5
+     - ``meco_not_idle``
+   * - ``spare_settings_pclk_nor0``
+     - NOR2x1
+     - 72.8, 165.4
+     - ``meco_idle``
+   * - ``spare_snapshot_pclk_nor0``
+     - NOR2x1
+     - 66.5, 167.5
+     - ``meco_stop_between``
+   * - ``spare_settings_pclk_nand1``
+     - NAND2x1
+     - 72.5, 165.4
+     - ``meco_not_condition``
+   * - ``spare_settings_clk_inv0``
+     - INVx1
+     - 75.3, 164.8
+     - ``meco_condition``
+   * - ``spare_settings_clk_flop0``, now ``u_control.u_stop_flag.stopped``
+     - SDFHx1 on ``clk``
+     - 76.7, 163.8
+     - ``meco_not_stopped``
+   * - ``spare_settings_clk_inv1``
+     - INVx1
+     - 75.5, 164.8
+     - ``meco_stopped``
+   * - ``spare_settings_pclk_flop1``, now ``...u_stopped_sync.stage1``
+     - SDFHx1 on ``pclk``
+     - 71.3, 165.6
+     - ``meco_not_stopped_stage1``
+   * - ``spare_settings_pclk_inv1``
+     - INVx1
+     - 69.4, 165.9
+     - ``meco_stopped_stage1``
+   * - ``spare_settings_pclk_flop0``, now ``...u_stopped_sync.stage2``
+     - SDFHx1 on ``pclk``
+     - 70.0, 165.6
+     - ``meco_not_stopped_sync``
+   * - ``spare_apb_inv0``
+     - INVx1
+     - 10.8, 166.7
+     - ``meco_not_status``
+   * - ``spare_parser_nor0``
+     - NOR2x1
+     - 39.2, 164.3
+     - ``meco_status_stopped``
+   * - ``spare_parser_inv1``
+     - INVx1
+     - 35.9, 164.6
+     - ``meco_not_status_stopped``
+   * - ``spare_apb_nor0``
+     - NOR2x1
+     - 14.5, 166.7
+     - ``meco_status_read``
+   * - ``spare_apb_nor1``
+     - NOR2x1
+     - 10.4, 167.0
+     - ``meco_not_bit2``
+   * - ``spare_apb_inv1``
+     - INVx1
+     - 11.0, 166.7
+     - ``prdata[2]``'s buffer input (``meco_read_data_bit2``)
+
+Nineteen gates and three flops from six islands (``settings_clk``,
+``settings_pclk``, ``snapshot_pclk``, ``parser``, ``cutter`` and ``apb``).
+The condition's registers stand within 15 um of each other beside the
+settings receiver, so the longest new net is the STATUS path's, about 60 um
+from the synchronizer to the APB read mux.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure (working tree of 123e791, flow reports)
+     - value
+   * - cells added, removed, resized or moved
+     - 0 of 1,233,973 (fill and taps included)
+   * - nets added / wired again
+     - 22 / 25, on M1 to M7 and their vias
+   * - other nets whose wiring differs from the base's
+     - 0 of 73,613
+   * - router's violations after the route
+     - 0
+   * - ``clk`` chain 32
+     - 5,410 flops (5,409 in the base); scan shift passes through all 36
+       chains
+   * - equivalence with the patched RTL (``make meco-equiv``)
+     - EQUIVALENT (exit 0)
+   * - spare check against the base's record
+     - pass, 378 spares in 27 islands, the three renamed flops counted under
+       their spare names
+   * - setup, func, SS (whole top) base / revision
+     - +66.5 / +66.3 ps
+   * - hold, func, FF (whole top) base / revision
+     - +6.9 / +6.9 ps
+
+The new paths, from the stage's report at both corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 22 23
+
+   * - path
+     - setup (ps)
+     - hold (ps)
+   * - registers into ``stopped``
+     - +400.0
+     - +55.6
+   * - chain neighbour into ``stopped``'s scan input
+     - not reported
+     - +23.1
+   * - ``stopped`` into the first synchronizer stage
+     - +782.0 (the crossing's maximum delay)
+     - not a hold path
+   * - stage 1 into stage 2 (``pclk``)
+     - +9,826
+     - +30.1
+   * - ``paddr`` to ``prdata[2]`` (APB budgets)
+     - +308.0
+     - not reported
+
+The equivalence step first took the base's synthesis stages as hints, as the
+notch revision does. Three runs of 15 minutes each (spare names, renamed
+flops, and renamed flops with matching polarity) ended undecided: the hints
+name the unpatched RTL's internal signals, and the search paired address
+decode and read data wrongly. With the stages of the patched RTL's own
+synthesis as hints it proves the routed netlist equal in about two minutes.
+
+Sign-off checks run so far
+--------------------------
+
+The sign-off command ran on the revision with ``--only logic,gatesim`` and,
+after the frozen table's change, ``--only frozen`` (commit 3ee9747's
+layout, each with an output folder of its own).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - result
+   * - equiv
+     - pass, 6 of 6 items, against the patched RTL's synthesized netlist
+   * - rtl
+     - pass, 6 of 6 items, against the patched RTL
+   * - structure
+     - pass, 7 of 7
+   * - crossings
+     - pass, 7 of 7, with the new synchronizer's entry
+   * - gatesim
+     - pass, 24 of 24 runs of the revision's bench on the routed netlist
+   * - frozen
+     - first run: fail, ``clock_tree`` read the three renamed flops as three
+       sinks removed and three added; ``base_layers``, ``ports``, ``pins``,
+       ``pin_order`` and ``outline`` passed. With the renamed flops and the
+       spare flops under ``except`` (reason in the configuration): pass, 7
+       of 7; cells_added 3 and cells_removed 3 (the renames), cells_resized
+       0, cells_moved 0, nets_rerouted 47
+
+Not run yet: the whole sign-off command on the revision (timing with
+sign-off extraction, routing, IR drop, power, DRC and LVS, levels), and its
+flat timing with the lanes.

@@ -1,0 +1,188 @@
+Spare cells and decap at every level
+====================================
+
+Release 1.2 puts islands of spare cells and decap into every level of both
+grades (Kalispell-ZDEC specification, Spare cells and decap). The flow places
+the islands after global placement and fixes them once they are legalized;
+decap goes in after the repairs at global route, before detailed routing.
+The figures below compare release 1.1 (its release run of commit 4831209)
+with the working tree of commit 3ee9747, where each level was rebuilt. The
+sign-off figures are those of the sign-off command's runs named in each table;
+the others come from the flow's own reports and are marked so.
+
+Changes on the way
+------------------
+
+The first lane with spares reached 61.24% utilization routed, over the lane's
+limit of 61%: the hold repair at global route padded 375 buffers for three
+ends that missed. Keeping that repair to the missing ends (a tool option, in
+tools/) took the lane to 60.91%.
+
+The first sign-off runs of both lanes failed ``parasitics`` and every check
+that reads the netlist. Each island's tie nets had the names of their tie
+cells. With a net and a cell of one name, the timer's SPEF reader left those
+nets without parasitics, and the netlist reader refused the design. The nets
+were renamed (``spare_apb_tiehi_net``).
+
+The base lane then failed ``drc`` on one marker of V0.M1.AUX.3, a router M1
+wire across a cell pin's via 0 at (59.95, 109.75) um, the hazard that the
+1.2 GHz lane had removed by routing from M2 up. The base lane now routes from
+M2 up as well. Its global route closes with no overflow at an M2 adjustment of
+0.10, it lays no M1 wire, and its utilization fell to 60.73%.
+
+That lane's new views changed the base top, and on it the notch revision's
+setup repair stopped at -12.5 ps (``m_axis_tready`` into the output slice) and
+its hold repair padded 225 buffers for one end. Its hold repairs now keep to
+the missing ends, and its setup repair may spend more area a step (both tool
+options, in tools/); the revision closes at +34.9 ps at SS in the flow.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - figure
+     - base, 1.1
+     - base, 1.2
+     - 1.2 GHz, 1.1
+     - 1.2 GHz, 1.2
+   * - placed cells (sign-off)
+     - 26,224
+     - 26,523
+     - 26,384
+     - 26,848
+   * - spare islands / cells
+     - none
+     - 17 / 238
+     - none
+     - 15 / 210
+   * - spare area
+     - none
+     - 30.2 um2
+     - none
+     - 26.7 um2
+   * - decap cells / area
+     - none
+     - 9,431 / 1,526 um2
+     - none
+     - 9,482 / 1,589 um2
+   * - decap capacitance (estimate)
+     - none
+     - 16.96 pF
+     - none
+     - 17.79 pF
+   * - utilization placed / routed
+     - 59.25 / 60.40%
+     - 59.60 / 60.73%
+     - 59.32 / 60.57%
+     - 59.48 / 60.90%
+   * - setup func SS / TT / FF (ps)
+     - +37.0 / +222.0 / +264.7
+     - +35.7 / +215.0 / +260.6
+     - +33.1 / +168.1 / +211.7
+     - +35.9 / +170.0 / +214.9
+   * - hold func SS / TT / FF (ps)
+     - +25.0 / +14.3 / +4.7
+     - +23.1 / +13.1 / +6.3
+     - +20.2 / +13.3 / +4.0
+     - +19.6 / +10.3 / +5.5
+   * - setup shift SS / hold shift FF (ps)
+     - +5,220.1 / +4.7
+     - +5,207.4 / +6.3
+     - +5,219.2 / +4.0
+     - +5,215.6 / +5.5
+   * - IR drop (of 0.5%)
+     - 0.297%
+     - 0.298%
+     - 0.310%
+     - 0.306%
+   * - power
+     - 19.57 mW
+     - 19.58 mW
+     - 22.74 mW
+     - 22.81 mW
+   * - DRC windows drawn by sign-off
+     - 36 of 117
+     - 36 of 117
+     - 36 of 117
+     - 36 of 117
+   * - verdict
+     - PASS, 27
+     - PASS, 27
+     - PASS, 27
+     - PASS, 27
+
+Both lanes' FF hold, one of the thin margins of release 1.1, rose by 1.5 ps.
+
+Top
+---
+
+The top figures of release 1.2 below are the flow's, from the routed
+databases of 3ee9747; its sign-off runs are listed under Not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - figure
+     - base, 1.1
+     - base, 1.2
+     - 1.2 GHz, 1.1
+     - 1.2 GHz, 1.2
+   * - spare islands / cells
+     - none
+     - 27 / 378
+     - none
+     - 27 / 378
+   * - spare area
+     - none
+     - 48.0 um2
+     - none
+     - 48.0 um2
+   * - decap cells / area
+     - none
+     - 38,036 / 7,348 um2
+     - none
+     - 38,582 / 7,307 um2
+   * - decap capacitance (estimate)
+     - none
+     - 84.54 pF
+     - none
+     - 83.77 pF
+   * - utilization placed / routed
+     - 62.97 / 63.34%
+     - 63.01 / 63.48%
+     - 63.21 / 63.64%
+     - 63.25 / 63.68%
+   * - setup func SS, sign-off / flow (ps)
+     - +120.4 / +116.0
+     - not run / +66.5
+     - +20.0 / +16.3
+     - not run / +43.6
+   * - hold func FF, sign-off / flow (ps)
+     - +8.6 / +8.9
+     - not run / +6.9
+     - +6.8 / +7.0
+     - not run / +7.2
+
+The notch revision on the new base: setup +34.9 ps at SS and hold +7.6 ps at
+FF in the flow (+32.8 and +9.6 at sign-off in release 1.1), 707 cells added
+and 833 moved, 1,540 against the limit of 5,600. It keeps the base's spares,
+and the decap in the rows directly above and below its stream cones gives way
+to its repair's buffers.
+
+Decap has no Liberty view in the kit, so its leakage and capacitance are
+absent from every power and IR figure above; the capacitance in the tables
+is the specification's estimate from the kit's transistor models.
+
+Not run
+-------
+
+The sign-off command on the tops of release 1.2 (``zdec``, ``zdec_1200``,
+``zdec_eco``, ``zdec_meco``), and with it their IR drop, the summed drop,
+power, DRC draws and flat timing. The 1.2 GHz top keeps 0.07 points of its
+IR share in release 1.1; its decap adds no current to the static analysis,
+and the spares' leakage is small, but the drop has not been measured on the
+new layout.

@@ -13,7 +13,10 @@ stream budgets. A speed grade of the base runs the core clock at 1.2 GHz
 constraints and layout settings of its own. Release 1.0 is commit 50fd053.
 Release 1.1, which adds the grade, is commit 4831209: a clean checkout of it
 ran `make signoff` once and gave SIGNOFF PASS at all five levels, with every
-own check passing (Closed and open).
+own check passing (Closed and open). Release 1.2, in work and not yet
+declared, puts spare cells and decap into every level of both grades and adds
+a third revision of the base top, `zdec_meco`, made in metal alone from those
+spares, which adds `STATUS.STOPPED`.
 
 ![routed top](doc/images/zdec_routed_small.png)
 
@@ -26,7 +29,9 @@ The specification is in `doc/` (the specification, the interface, the design
 review and the integration notes), the RTL in `rtl/`, the testbench in `tb/`,
 the reference model in `model/`, the constraints in `constraints/`, the pin
 orders in `pins/`, the layout scripts in `flow/`, the ECO stage in `eco/`, the
-sign-off configuration in `signoff/`, and the run records in `runs/`.
+sign-off configuration in `signoff/`, and the run records in `runs/`. The
+metal-only revision's RTL change and bench runs are patches in `eco/meco/`,
+which `make meco-src` applies to a copy; `rtl/` and `tb/` stay as released.
 
 ## Targets and results
 
@@ -65,6 +70,24 @@ unchanged since commit a9e3be1.
 `signoff/pending` is empty: no check is waived, and no limit misstates the
 requirements.
 
+### Release 1.2 in work
+
+The working tree of commit 3ee9747 rebuilt every level with spare cells and
+decap (`runs/spares_decap.rst`) and made the metal-only revision
+(`runs/meco.rst`). Sign-off figures come from the sign-off command's runs on
+that tree; the tops have flow figures only, and are not signed off in it.
+
+| figure | lane | base | ECO revision | metal-only revision | lane, 1.2 GHz | base, 1.2 GHz | run |
+|---|---|---|---|---|---|---|---|
+| spare islands / cells / area | 17 / 238 / 30.2 um2 | 27 / 378 / 48.0 um2 | the base's | the base's, 22 cells used | 15 / 210 / 26.7 um2 | 27 / 378 / 48.0 um2 | `reports/spares.txt`, spare check |
+| decap cells / area (no Liberty view: absent from power and IR) | 9,431 / 1,526 um2 | 38,036 / 7,348 um2 | the base's, less 3,010 cells beside its stream cones | the base's | 9,482 / 1,589 um2 | 38,582 / 7,307 um2 | `reports/decap.txt` |
+| utilization placed / routed | 59.60 / 60.73% | 63.01 / 63.48% of the top's core | | the base's | 59.48 / 60.90% | 63.25 / 63.68% | `make floorplan-check` |
+| setup func SS / TT / FF | +35.7 / +215.0 / +260.6 ps | +66.5 ps at SS (flow) | +34.9 ps at SS (flow) | +66.3 ps at SS (flow) | +35.9 / +170.0 / +214.9 ps | +43.6 ps at SS (flow) | lanes: sign-off |
+| hold func SS / TT / FF | +23.1 / +13.1 / +6.3 ps | +6.9 ps at FF (flow) | +7.6 ps at FF (flow) | +6.9 ps at FF (flow) | +19.6 / +10.3 / +5.5 ps | +7.2 ps at FF (flow) | lanes: sign-off |
+| IR drop / power | 0.298% / 19.58 mW | not run | not run | not run | 0.306% / 22.81 mW | not run | lanes: sign-off |
+| ECO count | | | 707 added and 833 moved, 1,540 of 5,600 | 0 added, moved or resized (3 renamed), 47 nets wired anew | | | flow reports; meco: sign-off `frozen` |
+| sign-off | SIGNOFF PASS (27) | not run | not run | logic, gatesim and frozen pass; the rest not run | SIGNOFF PASS (27) | not run | `runs/spares_decap.rst`, `runs/meco.rst` |
+
 ## Test command
 
 ```
@@ -87,16 +110,24 @@ the router's check along the notch wall, scan shift, port clocks,
 equivalence). The 1.2 GHz grade runs beside it in a make of its own
 (`make ci-1200`): synthesis, layout to GDS, the early checks, and the same
 floorplan, flow, port-clock, scan, SLVT and equivalence checks on its
-levels. `.ci/run` installs the packages it needs and calls `make ci`.
+levels. The metal-only revision runs in two places: its bench, coverage,
+mutants and four-state runs on the patched sources beside both (`make
+ci-meco`), and, after the base's layout, its stage and checks (`make
+meco-checks`: the early checks, flow, pin order, spares, scan shift through
+every chain, port clocks and equivalence with the patched RTL). Every level's
+spares are held to their record after each stage (`make spare-check`), and
+`make spare-check-fails` shows that check failing on a damaged copy. `.ci/run`
+installs the packages it needs and calls `make ci`.
 
 `make signoff` runs both grades side by side. `make signoff-base` rebuilds
-every level and the ECO revision to GDS and the hand-off views (`make
-handoff` and `make handoff-eco`: GDS, LEF, Liberty at SS, TT and FF, netlist,
-SPEF and SDC), runs the sign-off command on the lane, the base and the ECO
-revision, and then the project's own checks: flow check, port clocks,
+every level and both revisions to GDS and the hand-off views (`make
+handoff`, `make handoff-eco` and `make handoff-meco`: GDS, LEF, Liberty at SS,
+TT and FF, netlist, SPEF and SDC), runs the sign-off command on the lane, the
+base and both revisions, and then the project's own checks: flow check, port clocks,
 floorplan, scan shift, SLVT share, four-state reset check, flat timing (`make
 flat-timing`), the summed IR drop (`make ir-sum`), and the ECO revision's
-checks and flat timing (`make eco-checks`, `make eco-flat-timing`). `make
+checks and flat timing (`make eco-checks`, `make eco-flat-timing`), and the
+metal-only revision's (`make meco-checks`, `make meco-flat-timing`). `make
 signoff-1200` does the same for the grade's lane and top in
 `build/grade_1200` (`signoff/zdec_lane_1200.toml`, `signoff/zdec_1200.toml`),
 with the grade's hand-off views in `build/grade_1200/handoff`. Any other
@@ -192,15 +223,34 @@ Closed:
   and the ECO revision's checks and flat timing). Its figures are those of
   Targets and results (`runs/grade_1200.rst`, Release 1.1).
 
+- Release 1.2 so far (working tree of commit 3ee9747,
+  `runs/spares_decap.rst`, `runs/meco.rst`): spare islands and decap at every
+  level of both grades, with a check of every spare after each stage; both
+  lanes SIGNOFF PASS with them (27 checks each), the base lane now routed from
+  M2 up with no M1 wire (its first run with spares failed DRC on one
+  V0.M1.AUX.3 marker of a router M1 wire); the notch revision made again on
+  the new base (flow +34.9 ps at SS, 1,540 cells of 5,600); the metal-only
+  revision `zdec_meco` specified (interface, Stopping the input; integration
+  notes, Stopping and draining; review findings 16 to 25), its RTL patch and
+  bench runs passing bench, coverage and mutants (30 of 30), and its stage
+  building `STATUS.STOPPED` from 19 spare gates and 3 spare flops with only
+  the 47 changed nets wired anew; its netlist is proved equal to the patched
+  RTL by the project's step and by the sign-off command (`equiv`, `rtl`), and
+  its `frozen`, `crossings`, `structure` and `gatesim` checks pass.
+
 Open:
 
-- The grade's top keeps only 0.07 points of its 1.5% IR share (1.426% on
-  VDD), and the lane's hold at FF is +4.0 ps.
-- The base lane's router lays 809 M1 wires. One such wire, across a pin's
-  arm at the cell's via 0, broke V0.M1.AUX.3 in the grade's first lane
-  (`runs/grade_1200.rst`); the base lane's drawn windows show none, and its
-  18 undrawn windows are unchecked. The grade's lane and both tops lay no M1
-  wire.
+- Release 1.2 is not declared. The tops of release 1.2 (`zdec`, `zdec_eco`,
+  `zdec_meco`, `zdec_1200`) have not passed a whole sign-off run, so their
+  IR drop, summed drop, power, DRC and flat timing with spares and decap are
+  not measured; one clean-checkout `make signoff` of all six levels is still
+  to run.
+- The grade's top kept only 0.07 points of its 1.5% IR share in release 1.1
+  (1.426% on VDD); it has not been measured with spares and decap.
+- The top's timing moves with every change of its inputs: the base top's flow
+  setup at SS was +81.9 ps with the first lane of this release and +66.5 ps
+  with the lane routed from M2, and the notch revision on the second base
+  first missed by 12.5 ps before its repairs were changed.
 - DRC is sampled. The lane's 24 draws covered 99 of its 117 windows; the 18
   never drawn lie at its edges, 12 of them mostly over the SRAMs, which have
   no layout. On the base of release 1.0 the sign-off draw and seeds 2 and 3
@@ -239,6 +289,15 @@ Open:
 - The SRAM views are abstract and typical-only, so every figure that rests on
   them (macro area, read time, power) is an estimate.
 - The lanes lead the top's registers by their insertion delay only to within -11.9 to +2.4 ps at SS: the farthest lane, g_lane[7], leads by 154.2 ps against 166.1 (`make port-clocks`), since the register root is fed from the tap near the hub (`runs/top_clock.rst`). Timing passes with it, flat too.
-- The design holds 279,795 cells against the planned 310,000, after the repair
-  buffers were cut back; the logic is unchanged.
-- Hold at FF stays thin: +4.7 ps in the lane and +8.6 ps at the base top.
+- The design holds 279,795 cells against the planned 310,000 in release 1.1
+  (spares add 238 a lane and 378 at the top), after the repair buffers were
+  cut back; the logic is unchanged.
+- Hold at FF stays thin: +6.3 ps in the lane and +5.5 ps in the grade's lane
+  with spares and decap (sign-off), +6.9 ps at the base top (flow).
+- The metal-only revision's bench runs its six new sequences in two runs and
+  leaves out the second seeds of `core_reset` and `both_resets`, because the
+  sign-off command allows 12 runs a design; those seeds still run on the
+  base, whose reset logic the patch leaves as it is.
+- No bench run covers a stray beat without `tlast` after a core reset, after
+  which `STOP` waits for the next `tlast` (review finding 21); the interface
+  document states it.
