@@ -20,7 +20,7 @@ spares, which adds `STATUS.STOPPED`.
 
 ![routed top](doc/images/zdec_routed_small.png)
 
-The picture shows the routed base; `doc/images/` holds it at full size
+The picture shows the routed base with spares and decap (working tree of commit 3ee9747); `doc/images/` holds it at full size
 (`zdec_routed.png`), the routed lane (`zdec_lane_routed.png`) and the routed
 lane of the 1.2 GHz grade (`zdec_lane_1200_routed.png`), whose tile-bank
 channels are wider.
