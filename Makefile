@@ -80,14 +80,17 @@ signoff-base:
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec_eco.toml -j $(SIGNOFF_JOBS) --record
-	$(SIGNOFF) run signoff/zdec_meco.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) -j1 $(OWN_CHECKS) eco-checks eco-flat-timing meco-checks meco-flat-timing
+	$(MAKE) -j1 $(OWN_CHECKS) eco-checks eco-flat-timing
 
+# a top's sign-off run takes some 16 GB, so no more than two run at once: the metal-only revision follows
+# the grade's top, by when the base's make has long built its layout and signed off the base lane
 signoff-1200:
 	$(MAKE) -j1 $(GRADE_1200) route handoff
 	$(SIGNOFF) run signoff/zdec_lane_1200.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec_1200.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) -j1 $(GRADE_1200) $(OWN_CHECKS)
+	$(SIGNOFF) run signoff/zdec_meco.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) -j1 meco-checks meco-flat-timing
 
 clean:
 	rm -rf build/*
