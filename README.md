@@ -123,11 +123,13 @@ installs the packages it needs and calls `make ci`.
 every level and both revisions to GDS and the hand-off views (`make
 handoff`, `make handoff-eco` and `make handoff-meco`: GDS, LEF, Liberty at SS,
 TT and FF, netlist, SPEF and SDC), runs the sign-off command on the lane, the
-base and both revisions, and then the project's own checks: flow check, port clocks,
+base and the ECO revision, and then the project's own checks: flow check, port clocks,
 floorplan, scan shift, SLVT share, four-state reset check, flat timing (`make
 flat-timing`), the summed IR drop (`make ir-sum`), and the ECO revision's
-checks and flat timing (`make eco-checks`, `make eco-flat-timing`), and the
-metal-only revision's (`make meco-checks`, `make meco-flat-timing`). `make
+checks and flat timing (`make eco-checks`, `make eco-flat-timing`). The
+metal-only revision's sign-off run and checks (`make meco-checks`, `make
+meco-flat-timing`) follow the grade's, so that no more than two top runs
+share the machine's memory. `make
 signoff-1200` does the same for the grade's lane and top in
 `build/grade_1200` (`signoff/zdec_lane_1200.toml`, `signoff/zdec_1200.toml`),
 with the grade's hand-off views in `build/grade_1200/handoff`. Any other
