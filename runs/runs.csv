@@ -38,6 +38,6 @@ release_1_1,flat,final,16.9 (flat),0,7.0 (FF flat),0,not drawn,not reported,4831
 spares_decap,zdec_lane,final,35.7 (sign-off),0,6.3 (FF sign-off),0,0 sign-off (36 windows),not reported,3ee9747
 spares_decap,zdec_lane_1200,final,35.9 (sign-off),0,5.5 (FF sign-off),0,0 sign-off (36 windows),not reported,3ee9747
 spares_decap,zdec,final,66.5 (flow),0,6.9 (FF flow),0,0 router,not reported,3ee9747
-spares_decap,zdec_1200,final,43.6 (flow),0,7.2 (FF flow),0,0 router,not reported,3ee9747
+spares_decap,zdec_1200,final,48.6 (sign-off),0,7.1 (FF sign-off),0,0 sign-off (423 windows),not reported,3ee9747
 spares_decap,zdec_eco,final,34.9 (flow),0,7.6 (FF flow),not reported (incremental),0 router,not reported,3ee9747
 meco,zdec_meco,final,66.3 (flow),0,6.9 (FF flow),not reported (incremental),0 router,not reported,3ee9747

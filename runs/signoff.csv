@@ -14,19 +14,19 @@ zdec,synth_cells,56072
 zdec,timed_endpoints,67440
 zdec,wire_length_um,769473
 zdec_1200,bench_cycles_per_block,115
-zdec_1200,cell_area_um2,11090.4
+zdec_1200,cell_area_um2,11160.8
 zdec_1200,core_area_um2,126135
 zdec_1200,die_area_um2,204800
 zdec_1200,excepted_endpoints,253
 zdec_1200,exceptions,15
-zdec_1200,hold_slack_ns,0.006797
+zdec_1200,hold_slack_ns,0.007122
 zdec_1200,max_delays_ns,10.833
 zdec_1200,period_ns,0.833
-zdec_1200,power_mw,221.397
-zdec_1200,setup_slack_ns,0.020031
+zdec_1200,power_mw,222.639
+zdec_1200,setup_slack_ns,0.048573
 zdec_1200,synth_cells,56435
 zdec_1200,timed_endpoints,67440
-zdec_1200,wire_length_um,768645
+zdec_1200,wire_length_um,764900
 zdec_eco,bench_cycles_per_block,115
 zdec_eco,cell_area_um2,10998.4
 zdec_eco,core_area_um2,126135

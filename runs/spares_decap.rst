@@ -119,8 +119,9 @@ Both lanes' FF hold, one of the thin margins of release 1.1, rose by 1.5 ps.
 Top
 ---
 
-The top figures of release 1.2 below are the flow's, from the routed
-databases of 3ee9747; its sign-off runs are listed under Not run.
+The 1.2 GHz top of release 1.2 was signed off on the working tree of
+3ee9747 (SIGNOFF PASS, 29 checks). The base top's figures are the flow's;
+its sign-off run is listed under Not run.
 
 .. list-table::
    :header-rows: 1
@@ -156,16 +157,55 @@ databases of 3ee9747; its sign-off runs are listed under Not run.
      - 63.01 / 63.48%
      - 63.21 / 63.64%
      - 63.25 / 63.68%
-   * - setup func SS, sign-off / flow (ps)
-     - +120.4 / +116.0
-     - not run / +66.5
-     - +20.0 / +16.3
-     - not run / +43.6
-   * - hold func FF, sign-off / flow (ps)
-     - +8.6 / +8.9
-     - not run / +6.9
-     - +6.8 / +7.0
-     - not run / +7.2
+   * - placed cells of the top (sign-off)
+     - 70,003
+     - not run
+     - 72,387
+     - 71,589
+   * - setup func SS / TT / FF, sign-off (ps)
+     - +120.4 / +263.5 / +315.2
+     - not run (flow +66.5 at SS)
+     - +20.0 / +161.0 / +209.1
+     - +48.6 / +163.3 / +212.8
+   * - hold func SS / TT / FF, sign-off (ps)
+     - +24.3 / +15.5 / +8.6
+     - not run (flow +6.9 at FF)
+     - +20.4 / +11.4 / +6.8
+     - +21.8 / +13.5 / +7.1
+   * - setup shift SS / hold shift FF (ps)
+     - +339.5 / +8.6
+     - not run
+     - +476.8 / +6.8
+     - +356.3 / +7.1
+   * - IR drop VDD / VSS (of 1.5%)
+     - 1.23 / 1.17%
+     - not run
+     - 1.426 / 1.296%
+     - 1.431 / 1.122%
+   * - summed with the lane, at most (of 2%)
+     - 1.46% a rail
+     - not run
+     - 1.576% VDD / 1.605% VSS
+     - 1.580% VDD / 1.420% VSS (``make ir-sum``)
+   * - power
+     - 191.4 mW
+     - not run
+     - 221.4 mW
+     - 222.6 mW
+   * - DRC windows drawn by sign-off (of 2,112)
+     - 423
+     - not run
+     - 423
+     - 423, pass
+   * - verdict
+     - PASS, 29
+     - not run
+     - PASS, 29
+     - PASS, 29
+
+The 1.2 GHz top keeps 0.069 points of its 1.5% share on VDD (1.4309%), as in
+release 1.1; the decap adds nothing to the static analysis, and the drop
+moved by 0.005 points. Its VSS drop fell from 1.296% to 1.122%.
 
 The notch revision on the new base: setup +34.9 ps at SS and hold +7.6 ps at
 FF in the flow (+32.8 and +9.6 at sign-off in release 1.1), 707 cells added
@@ -180,9 +220,6 @@ is the specification's estimate from the kit's transistor models.
 Not run
 -------
 
-The sign-off command on the tops of release 1.2 (``zdec``, ``zdec_1200``,
-``zdec_eco``, ``zdec_meco``), and with it their IR drop, the summed drop,
-power, DRC draws and flat timing. The 1.2 GHz top keeps 0.07 points of its
-IR share in release 1.1; its decap adds no current to the static analysis,
-and the spares' leakage is small, but the drop has not been measured on the
-new layout.
+The whole sign-off command on the base top, the notch revision and the
+metal-only revision of release 1.2, and with it their IR drop, summed drop,
+power, DRC draws and flat timing. Further DRC seeds on any level.

@@ -75,18 +75,19 @@ requirements.
 The working tree of commit 3ee9747 rebuilt every level with spare cells and
 decap (`runs/spares_decap.rst`) and made the metal-only revision
 (`runs/meco.rst`). Sign-off figures come from the sign-off command's runs on
-that tree; the tops have flow figures only, and are not signed off in it.
+that tree; the base top and both revisions have flow figures only and are not
+signed off in it.
 
 | figure | lane | base | ECO revision | metal-only revision | lane, 1.2 GHz | base, 1.2 GHz | run |
 |---|---|---|---|---|---|---|---|
 | spare islands / cells / area | 17 / 238 / 30.2 um2 | 27 / 378 / 48.0 um2 | the base's | the base's, 22 cells used | 15 / 210 / 26.7 um2 | 27 / 378 / 48.0 um2 | `reports/spares.txt`, spare check |
 | decap cells / area (no Liberty view: absent from power and IR) | 9,431 / 1,526 um2 | 38,036 / 7,348 um2 | the base's, less 3,010 cells beside its stream cones | the base's | 9,482 / 1,589 um2 | 38,582 / 7,307 um2 | `reports/decap.txt` |
 | utilization placed / routed | 59.60 / 60.73% | 63.01 / 63.48% of the top's core | | the base's | 59.48 / 60.90% | 63.25 / 63.68% | `make floorplan-check` |
-| setup func SS / TT / FF | +35.7 / +215.0 / +260.6 ps | +66.5 ps at SS (flow) | +34.9 ps at SS (flow) | +66.3 ps at SS (flow) | +35.9 / +170.0 / +214.9 ps | +43.6 ps at SS (flow) | lanes: sign-off |
-| hold func SS / TT / FF | +23.1 / +13.1 / +6.3 ps | +6.9 ps at FF (flow) | +7.6 ps at FF (flow) | +6.9 ps at FF (flow) | +19.6 / +10.3 / +5.5 ps | +7.2 ps at FF (flow) | lanes: sign-off |
-| IR drop / power | 0.298% / 19.58 mW | not run | not run | not run | 0.306% / 22.81 mW | not run | lanes: sign-off |
+| setup func SS / TT / FF | +35.7 / +215.0 / +260.6 ps | +66.5 ps at SS (flow) | +34.9 ps at SS (flow) | +66.3 ps at SS (flow) | +35.9 / +170.0 / +214.9 ps | +48.6 / +163.3 / +212.8 ps | lanes and 1.2 GHz top: sign-off |
+| hold func SS / TT / FF | +23.1 / +13.1 / +6.3 ps | +6.9 ps at FF (flow) | +7.6 ps at FF (flow) | +6.9 ps at FF (flow) | +19.6 / +10.3 / +5.5 ps | +21.8 / +13.5 / +7.1 ps | lanes and 1.2 GHz top: sign-off |
+| IR drop / power | 0.298% / 19.58 mW | not run | not run | not run | 0.306% / 22.81 mW | 1.431% VDD, 1.122% VSS, summed with the lane at most 1.580% / 1.420%; 222.6 mW | sign-off, `make ir-sum` |
 | ECO count | | | 707 added and 833 moved, 1,540 of 5,600 | 0 added, moved or resized (3 renamed), 47 nets wired anew | | | flow reports; meco: sign-off `frozen` |
-| sign-off | SIGNOFF PASS (27) | not run | not run | logic, gatesim and frozen pass; the rest not run | SIGNOFF PASS (27) | not run | `runs/spares_decap.rst`, `runs/meco.rst` |
+| sign-off | SIGNOFF PASS (27) | not run | not run | logic, gatesim and frozen pass; the rest not run | SIGNOFF PASS (27) | SIGNOFF PASS (29) | `runs/spares_decap.rst`, `runs/meco.rst` |
 
 ## Test command
 
@@ -228,7 +229,8 @@ Closed:
 - Release 1.2 so far (working tree of commit 3ee9747,
   `runs/spares_decap.rst`, `runs/meco.rst`): spare islands and decap at every
   level of both grades, with a check of every spare after each stage; both
-  lanes SIGNOFF PASS with them (27 checks each), the base lane now routed from
+  lanes SIGNOFF PASS with them (27 checks each) and the 1.2 GHz top too (29),
+  the base lane now routed from
   M2 up with no M1 wire (its first run with spares failed DRC on one
   V0.M1.AUX.3 marker of a router M1 wire); the notch revision made again on
   the new base (flow +34.9 ps at SS, 1,540 cells of 5,600); the metal-only
@@ -242,13 +244,13 @@ Closed:
 
 Open:
 
-- Release 1.2 is not declared. The tops of release 1.2 (`zdec`, `zdec_eco`,
-  `zdec_meco`, `zdec_1200`) have not passed a whole sign-off run, so their
-  IR drop, summed drop, power, DRC and flat timing with spares and decap are
-  not measured; one clean-checkout `make signoff` of all six levels is still
-  to run.
-- The grade's top kept only 0.07 points of its 1.5% IR share in release 1.1
-  (1.426% on VDD); it has not been measured with spares and decap.
+- Release 1.2 is not declared. The base top and both revisions of release
+  1.2 (`zdec`, `zdec_eco`, `zdec_meco`) have not passed a whole sign-off run,
+  so their IR drop, summed drop, power, DRC and flat timing with spares and
+  decap are not measured; one clean-checkout `make signoff` of all six
+  levels is still to run.
+- The grade's top keeps only 0.069 points of its 1.5% IR share (1.4309% on
+  VDD with spares and decap, 1.426% in release 1.1).
 - The top's timing moves with every change of its inputs: the base top's flow
   setup at SS was +81.9 ps with the first lane of this release and +66.5 ps
   with the lane routed from M2, and the notch revision on the second base
