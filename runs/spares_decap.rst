@@ -203,6 +203,11 @@ its sign-off run is listed under Not run.
      - PASS, 29
      - PASS, 29
 
+Flat timing of the 1.2 GHz top with every lane (``make flat-timing`` on the
+same layouts) passes: func setup +29.9 ps at SS and hold +5.5 ps at FF, both
+inside a lane; links +109.8 / +9.8 ps (release 1.1: +16.9 / +7.0, links
++151.1 / +7.6).
+
 The 1.2 GHz top keeps 0.069 points of its 1.5% share on VDD (1.4309%), as in
 release 1.1; the decap adds nothing to the static analysis, and the drop
 moved by 0.005 points. Its VSS drop fell from 1.296% to 1.122%.

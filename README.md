@@ -86,6 +86,7 @@ signed off in it.
 | setup func SS / TT / FF | +35.7 / +215.0 / +260.6 ps | +66.5 ps at SS (flow) | +34.9 ps at SS (flow) | +66.3 ps at SS (flow) | +35.9 / +170.0 / +214.9 ps | +48.6 / +163.3 / +212.8 ps | lanes and 1.2 GHz top: sign-off |
 | hold func SS / TT / FF | +23.1 / +13.1 / +6.3 ps | +6.9 ps at FF (flow) | +7.6 ps at FF (flow) | +6.9 ps at FF (flow) | +19.6 / +10.3 / +5.5 ps | +21.8 / +13.5 / +7.1 ps | lanes and 1.2 GHz top: sign-off |
 | IR drop / power | 0.298% / 19.58 mW | not run | not run | not run | 0.306% / 22.81 mW | 1.431% VDD, 1.122% VSS, summed with the lane at most 1.580% / 1.420%; 222.6 mW | sign-off, `make ir-sum` |
+| flat timing | | not run | not run | not run | | func setup +29.9 ps at SS, hold +5.5 ps at FF (inside a lane); links +109.8 / +9.8 ps | `make flat-timing` |
 | ECO count | | | 707 added and 833 moved, 1,540 of 5,600 | 0 added, moved or resized (3 renamed), 47 nets wired anew | | | flow reports; meco: sign-off `frozen` |
 | sign-off | SIGNOFF PASS (27) | not run | not run | logic, gatesim and frozen pass; the rest not run | SIGNOFF PASS (27) | SIGNOFF PASS (29) | `runs/spares_decap.rst`, `runs/meco.rst` |
 
