@@ -72,23 +72,34 @@ ci-1200:
 SIGNOFF_JOBS ?= 7
 OWN_CHECKS := flow-check port-clocks floorplan-check scan-sim vt-share spare-check xcheck flat-timing ir-sum
 
+MECO_READY := build/signoff-meco-ready
+MECO_FAILED := build/signoff-meco-failed
+MECO_WAIT_S ?= 21600
+
 signoff:
+	mkdir -p build && rm -f $(MECO_READY) $(MECO_FAILED)
 	$(MAKE) -j2 signoff-base signoff-1200
 
 signoff-base:
-	$(MAKE) -j1 route handoff eco handoff-eco meco handoff-meco
+	$(MAKE) -j1 route handoff eco handoff-eco meco handoff-meco || { touch $(MECO_FAILED); exit 1; }
+	touch $(MECO_READY)
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec_eco.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) -j1 $(OWN_CHECKS) eco-checks eco-flat-timing
 
 # a top's sign-off run takes some 16 GB, so no more than two run at once: the metal-only revision follows
-# the grade's top, by when the base's make has long built its layout and signed off the base lane
+# the grade's top, and waits for the base's make to have built its layout (a stamp that make signoff
+# clears first); it fails if the base's build failed or the stamp has not come within MECO_WAIT_S seconds
 signoff-1200:
 	$(MAKE) -j1 $(GRADE_1200) route handoff
 	$(SIGNOFF) run signoff/zdec_lane_1200.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec_1200.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) -j1 $(GRADE_1200) $(OWN_CHECKS)
+	@t=0; while [ ! -e $(MECO_READY) ]; do \
+	  if [ -e $(MECO_FAILED) ]; then echo "the base's build failed: no sign-off of zdec_meco"; exit 1; fi; \
+	  if [ $$t -ge $(MECO_WAIT_S) ]; then echo "zdec_meco's layout not built after $$t s"; exit 1; fi; \
+	  sleep 60; t=$$((t+60)); done
 	$(SIGNOFF) run signoff/zdec_meco.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) -j1 meco-checks meco-flat-timing
 
