@@ -81,16 +81,17 @@ signoff:
 	$(MAKE) -j2 signoff-base signoff-1200
 
 signoff-base:
-	$(MAKE) -j1 route handoff eco handoff-eco meco handoff-meco || { touch $(MECO_FAILED); exit 1; }
+	$(MAKE) -j1 route handoff eco handoff-eco meco-src meco-synth meco handoff-meco || { touch $(MECO_FAILED); exit 1; }
+	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS) --record || { touch $(MECO_FAILED); exit 1; }
 	touch $(MECO_READY)
-	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec_eco.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) -j1 $(OWN_CHECKS) eco-checks eco-flat-timing
 
 # a top's sign-off run takes some 16 GB, so no more than two run at once: the metal-only revision follows
-# the grade's top, and waits for the base's make to have built its layout (a stamp that make signoff
-# clears first); it fails if the base's build failed or the stamp has not come within MECO_WAIT_S seconds
+# the grade's top, and waits for the base's make to have built its layout, patched sources and synthesized
+# netlist and signed off the base lane, whose report it reads (a stamp that make signoff clears first); it
+# fails if any of those failed or the stamp has not come within MECO_WAIT_S seconds
 signoff-1200:
 	$(MAKE) -j1 $(GRADE_1200) route handoff
 	$(SIGNOFF) run signoff/zdec_lane_1200.toml -j $(SIGNOFF_JOBS) --record

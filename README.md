@@ -131,9 +131,11 @@ flat-timing`), the summed IR drop (`make ir-sum`), and the ECO revision's
 checks and flat timing (`make eco-checks`, `make eco-flat-timing`). The
 metal-only revision's sign-off run and checks (`make meco-checks`, `make
 meco-flat-timing`) follow the grade's, so that no more than two top runs
-share the machine's memory; they wait for a stamp that the base's build
-leaves once the revision's layout is built (`make signoff` clears it first),
-and fail if that build failed or the stamp has not come within six hours. `make
+share the machine's memory; they wait for a stamp that the base's make
+leaves once the revision's layout, patched sources (`make meco-src`) and
+synthesized netlist (`make meco-synth`) are built and the base lane is signed
+off (`make signoff` clears it first), and fail if any of those failed or the
+stamp has not come within six hours. `make
 signoff-1200` does the same for the grade's lane and top in
 `build/grade_1200` (`signoff/zdec_lane_1200.toml`, `signoff/zdec_1200.toml`),
 with the grade's hand-off views in `build/grade_1200/handoff`. Any other
