@@ -74,7 +74,7 @@ OWN_CHECKS := flow-check port-clocks floorplan-check scan-sim vt-share spare-che
 
 MECO_READY := build/signoff-meco-ready
 MECO_FAILED := build/signoff-meco-failed
-MECO_WAIT_S ?= 21600
+MECO_WAIT_S ?= 28800
 
 signoff:
 	mkdir -p build && rm -f $(MECO_READY) $(MECO_FAILED)
@@ -83,23 +83,23 @@ signoff:
 signoff-base:
 	$(MAKE) -j1 route handoff eco handoff-eco meco-src meco-synth meco handoff-meco || { touch $(MECO_FAILED); exit 1; }
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(SIGNOFF_JOBS) --record || { touch $(MECO_FAILED); exit 1; }
+	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS) --record || { touch $(MECO_FAILED); exit 1; }
+	$(SIGNOFF) run signoff/zdec_eco.toml -j $(SIGNOFF_JOBS) --record || { touch $(MECO_FAILED); exit 1; }
+	$(MAKE) -j1 $(OWN_CHECKS) eco-checks eco-flat-timing || { touch $(MECO_FAILED); exit 1; }
 	touch $(MECO_READY)
-	$(SIGNOFF) run signoff/zdec.toml -j $(SIGNOFF_JOBS) --record
-	$(SIGNOFF) run signoff/zdec_eco.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) -j1 $(OWN_CHECKS) eco-checks eco-flat-timing
 
-# a top's sign-off run takes some 16 GB, so no more than two run at once: the metal-only revision follows
-# the grade's top, and waits for the base's make to have built its layout, patched sources and synthesized
-# netlist and signed off the base lane, whose report it reads (a stamp that make signoff clears first); it
-# fails if any of those failed or the stamp has not come within MECO_WAIT_S seconds
+# a top's sign-off run takes some 16 GB, and two of them beside the base's own checks ran out of the
+# machine's 47 GB: the metal-only revision's sign-off follows the grade's part and waits for the base's
+# whole part (a stamp that make signoff clears first), so that it runs alone; it fails if the base's
+# part failed or the stamp has not come within MECO_WAIT_S seconds
 signoff-1200:
 	$(MAKE) -j1 $(GRADE_1200) route handoff
 	$(SIGNOFF) run signoff/zdec_lane_1200.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/zdec_1200.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) -j1 $(GRADE_1200) $(OWN_CHECKS)
 	@t=0; while [ ! -e $(MECO_READY) ]; do \
-	  if [ -e $(MECO_FAILED) ]; then echo "the base's build failed: no sign-off of zdec_meco"; exit 1; fi; \
-	  if [ $$t -ge $(MECO_WAIT_S) ]; then echo "zdec_meco's layout not built after $$t s"; exit 1; fi; \
+	  if [ -e $(MECO_FAILED) ]; then echo "the base's part failed: no sign-off of zdec_meco"; exit 1; fi; \
+	  if [ $$t -ge $(MECO_WAIT_S) ]; then echo "the base's part not done after $$t s"; exit 1; fi; \
 	  sleep 60; t=$$((t+60)); done
 	$(SIGNOFF) run signoff/zdec_meco.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) -j1 meco-checks meco-flat-timing
