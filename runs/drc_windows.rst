@@ -156,3 +156,40 @@ after it and stopped unfinished; they count for nothing.
 ``runs/drc_windows/`` keeps the lists, so later draws can be counted with
 them.
 
+Release 1.2
+-----------
+
+Spares, decap and the routing changes of release 1.2 moved every layout, so
+the lists above no longer cover the released layouts. The clean-checkout run
+of release 1.2 (commit 7f8ea0c) drew each level once, in its sign-off run;
+every draw passed with no marker outside the rules that stock blocks break
+too. ``scripts/drc_windows.py --lists`` over each draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows located
+     - share
+   * - lane
+     - 36 of 117
+     - 30.8%
+   * - base
+     - 378 (45 without a via)
+     - 23.6% of the 1,600 inside the outline
+   * - notch revision
+     - 380 (43 without a via)
+     - 23.8%
+   * - metal-only revision
+     - 378 (45 without a via)
+     - 23.6%
+   * - 1.2 GHz lane
+     - 36 of 117
+     - 30.8%
+   * - 1.2 GHz top
+     - 380 (43 without a via)
+     - 23.8%
+
+The lists are kept as ``runs/drc_windows/*_1_2_signoff.txt``. No further seed
+was drawn on the layouts of release 1.2.
+

@@ -1,12 +1,13 @@
 Metal-only revision zdec_meco: STATUS.STOPPED from spares
-=======================================================
+=========================================================
 
 The revision is made by ``make meco`` (``eco/meco.tcl``) on the base's routed
 top, into ``build/zdec_meco/``. Its RTL is the base's with
 ``eco/meco/rtl.patch``, and its bench the released one with
 ``eco/meco/tb.patch``, both applied to a copy in ``build/meco/src/``. The
 figures below come from the working tree of commit 123e791 and the runs named
-with them. The revision has not yet had a full sign-off run.
+with them, and, under Sign-off, from the clean-checkout run of release 1.2
+(commit 7f8ea0c).
 
 Bench, coverage and mutants
 ---------------------------
@@ -286,6 +287,53 @@ layout, each with an output folder of its own).
        of 7; cells_added 3 and cells_removed 3 (the renames), cells_resized
        0, cells_moved 0, nets_rerouted 47
 
-Not run yet: the whole sign-off command on the revision (timing with
-sign-off extraction, routing, IR drop, power, DRC and LVS, levels), and its
-flat timing with the lanes.
+Sign-off
+--------
+
+In the release run (clean checkout of commit 7f8ea0c, ``signoff run
+signoff/zdec_meco.toml -j 12 --record``, by hand, on the layout that the
+checkout's ``make signoff`` had built, after an earlier start was ended by the
+OOM killer; README, Closed and open): SIGNOFF PASS (30 checks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base (release run)
+     - metal-only revision
+   * - setup func SS / TT / FF (ps)
+     - +69.9 / +225.7 / +300.3
+     - +69.7 / +223.3 / +300.3 ps
+   * - hold func SS / TT / FF (ps)
+     - +20.1 / +12.7 / +6.9
+     - +20.1 / +12.7 / +6.9 ps
+   * - setup shift SS / hold shift FF (ps)
+     - +337.1 / +6.9
+     - +325.7 / +6.9 ps
+   * - placed cells of the top
+     - 72,225
+     - 72,225
+   * - IR drop VDD / VSS
+     - 1.234 / 1.169%
+     - 1.234% VDD, 1.169% VSS
+   * - power (TT, workload)
+     - 191.6 mW
+     - 191.6 mW
+   * - clock at the registers (SS)
+     - 480.5 ps latency, 18.4 skew, 8.1 port skew
+     - 480.5 ps latency, 18.4 ps skew, 8.2 ps port skew
+   * - frozen
+     - the start of the comparison
+     - 3 added and 3 removed (the three spare flops renamed to their RTL registers), 0 resized, 0 moved; 47 nets rerouted
+   * - DRC windows located in the sign-off draw
+     - 378, pass
+     - 378 of the 1,600 inside the outline
+   * - flat timing with the lanes (``make meco-flat-timing``)
+     - func setup +29.0 ps at SS, hold +5.1 ps at FF; links +206.6 / +14.2 ps
+     - func setup +29.0 ps at SS (inside a lane) and hold +4.4 ps at FF (`m_axis_tready` into the output slice, +5.1 ps on the base); links +201.7 / +13.6 ps
+
+``make meco-checks`` in the same checkout: (early checks, flow, pin order, spares, scan shift through all 36 chains with chain 32 at 5,410 flops, port clocks, equivalence EQUIVALENT, flat timing: all passed; run beside the end of its sign-off run).
+
+The earlier runs of this record (``--only``) read the working tree's
+layout, which the release run rebuilt.

@@ -41,3 +41,13 @@ spares_decap,zdec,final,66.5 (flow),0,6.9 (FF flow),0,0 router,not reported,3ee9
 spares_decap,zdec_1200,final,48.6 (sign-off),0,7.1 (FF sign-off),0,0 sign-off (423 windows),not reported,3ee9747
 spares_decap,zdec_eco,final,34.9 (flow),0,7.6 (FF flow),not reported (incremental),0 router,not reported,3ee9747
 meco,zdec_meco,final,66.3 (flow),0,6.9 (FF flow),not reported (incremental),0 router,not reported,3ee9747
+release_1_2,zdec_lane,final,35.7 (sign-off),0,6.3 (FF sign-off),0,0 sign-off (36 windows),4583.8,7f8ea0c
+release_1_2,zdec,final,69.9 (sign-off),0,6.9 (FF sign-off),0,0 sign-off (378 windows),11172.5,7f8ea0c
+release_1_2,zdec_eco,final,37.8 (sign-off),0,7.9 (FF sign-off),not reported (incremental),0 sign-off (380 windows),11157.7,7f8ea0c
+release_1_2,flat,final,29.0 (flat),0,5.1 (FF flat),0,not drawn,not reported,7f8ea0c
+release_1_2,flat_eco,final,16.3 (flat),0,6.4 (FF flat),0,not drawn,not reported,7f8ea0c
+release_1_2,zdec_lane_1200,final,35.9 (sign-off),0,5.5 (FF sign-off),0,0 sign-off (36 windows),4625.2,7f8ea0c
+release_1_2,zdec_1200,final,48.6 (sign-off),0,7.1 (FF sign-off),0,0 sign-off (380 windows),11160.8,7f8ea0c
+release_1_2,flat_1200,final,29.9 (flat),0,5.5 (FF flat),0,not drawn,not reported,7f8ea0c
+release_1_2,zdec_meco,final,69.7 (sign-off),0,6.9 (FF sign-off),not reported (incremental),0 sign-off (378 windows),11172.5,7f8ea0c
+release_1_2,flat_meco,final,29.0 (flat),0,4.4 (FF flat),0,not drawn,not reported,7f8ea0c

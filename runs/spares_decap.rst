@@ -6,9 +6,11 @@ grades (Kalispell-ZDEC specification, Spare cells and decap). The flow places
 the islands after global placement and fixes them once they are legalized;
 decap goes in after the repairs at global route, before detailed routing.
 The figures below compare release 1.1 (its release run of commit 4831209)
-with the working tree of commit 3ee9747, where each level was rebuilt. The
-sign-off figures are those of the sign-off command's runs named in each table;
-the others come from the flow's own reports and are marked so.
+with release 1.2 (the clean-checkout run of commit 7f8ea0c, Release run
+below). The levels were first rebuilt and signed off on the working tree of
+commit 3ee9747; the release run rebuilt the same layouts. The sign-off
+figures are those of the sign-off command; the others come from the flow's
+own reports and are marked so.
 
 Changes on the way
 ------------------
@@ -119,9 +121,7 @@ Both lanes' FF hold, one of the thin margins of release 1.1, rose by 1.5 ps.
 Top
 ---
 
-The 1.2 GHz top of release 1.2 was signed off on the working tree of
-3ee9747 (SIGNOFF PASS, 29 checks). The base top's figures are the flow's;
-its sign-off run is listed under Not run.
+Both tops were signed off in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -159,72 +159,141 @@ its sign-off run is listed under Not run.
      - 63.25 / 63.68%
    * - placed cells of the top (sign-off)
      - 70,003
-     - not run
+     - 72,225
      - 72,387
      - 71,589
    * - setup func SS / TT / FF, sign-off (ps)
      - +120.4 / +263.5 / +315.2
-     - not run (flow +66.5 at SS)
+     - +69.9 / +225.7 / +300.3 (flow +62.2 at SS)
      - +20.0 / +161.0 / +209.1
      - +48.6 / +163.3 / +212.8
    * - hold func SS / TT / FF, sign-off (ps)
      - +24.3 / +15.5 / +8.6
-     - not run (flow +6.9 at FF)
+     - +20.1 / +12.7 / +6.9
      - +20.4 / +11.4 / +6.8
      - +21.8 / +13.5 / +7.1
    * - setup shift SS / hold shift FF (ps)
      - +339.5 / +8.6
-     - not run
+     - +337.1 / +6.9
      - +476.8 / +6.8
      - +356.3 / +7.1
    * - IR drop VDD / VSS (of 1.5%)
      - 1.23 / 1.17%
-     - not run
+     - 1.234 / 1.169%
      - 1.426 / 1.296%
      - 1.431 / 1.122%
    * - summed with the lane, at most (of 2%)
      - 1.46% a rail
-     - not run
+     - 1.458% VDD / 1.465% VSS
      - 1.576% VDD / 1.605% VSS
      - 1.580% VDD / 1.420% VSS (``make ir-sum``)
    * - power
      - 191.4 mW
-     - not run
+     - 191.6 mW
      - 221.4 mW
      - 222.6 mW
-   * - DRC windows drawn by sign-off (of 2,112)
-     - 423
-     - not run
-     - 423
-     - 423, pass
+   * - DRC windows located in the sign-off draw (of the 1,600 inside the outline)
+     - 379
+     - 378, pass
+     - 377
+     - 380, pass
    * - verdict
      - PASS, 29
-     - not run
      - PASS, 29
      - PASS, 29
+     - PASS, 29
 
-Flat timing of the 1.2 GHz top with every lane (``make flat-timing`` on the
-same layouts) passes: func setup +29.9 ps at SS and hold +5.5 ps at FF, both
-inside a lane; links +109.8 / +9.8 ps (release 1.1: +16.9 / +7.0, links
-+151.1 / +7.6).
+Flat timing of every top with its lanes (``make flat-timing``,
+``make eco-flat-timing``; release run) passes:
 
-The 1.2 GHz top keeps 0.069 points of its 1.5% share on VDD (1.4309%), as in
-release 1.1; the decap adds nothing to the static analysis, and the drop
-moved by 0.005 points. Its VSS drop fell from 1.296% to 1.122%.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
 
-The notch revision on the new base: setup +34.9 ps at SS and hold +7.6 ps at
-FF in the flow (+32.8 and +9.6 at sign-off in release 1.1), 707 cells added
-and 833 moved, 1,540 against the limit of 5,600. It keeps the base's spares,
-and the decap in the rows directly above and below its stream cones gives way
-to its repair's buffers.
+   * - level
+     - func setup at SS / hold at FF
+     - links setup / hold
+   * - base
+     - +29.0 ps (inside a lane) / +5.1 ps (a path of the top)
+     - +206.6 / +14.2 ps
+   * - notch revision
+     - +16.3 ps (a path of the top) / +6.4 ps (inside a lane)
+     - +206.7 / +14.1 ps
+   * - 1.2 GHz
+     - +29.9 ps (inside a lane) / +5.5 ps (inside a lane)
+     - +109.8 / +9.8 ps
+
+Release 1.1 had +29.6 / +4.8 ps (base), +29.4 / +4.8 ps (notch revision)
+and +16.9 / +7.0 ps (1.2 GHz).
+
+The summed drop of the base (``make ir-sum``) is at most 1.458% on VDD
+(over g_lane[2]) and 1.465% on VSS (over g_lane[6]), against 2%. The 1.2 GHz
+top keeps 0.069 points of its 1.5% share on VDD (1.4309%), against
+0.074 points in release 1.1; the decap adds nothing to the static analysis.
+
+Notch revision
+--------------
+
+Made again on the new base, it keeps the base's spares, and the decap in the
+rows directly above and below its stream cones gives way to its repair's
+buffers. Sign-off (release run): SIGNOFF PASS, 30 checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup func SS / TT / FF (ps)
+     - +32.8 / +128.7 / +172.0
+     - +37.8 / +124.6 / +166.2
+   * - hold func SS / TT / FF (ps)
+     - +26.2 / +15.8 / +9.6
+     - +23.1 / +14.9 / +7.9
+   * - setup shift SS / hold shift FF (ps)
+     - +339.5 / +9.6
+     - +336.9 / +7.9
+   * - cells added and moved (limit 5,600)
+     - 699 + 493 = 1,192
+     - 707 + 833 = 1,540
+   * - placed cells of the top
+     - 69,995
+     - 71,580
+   * - IR drop VDD / VSS
+     - 1.23 / 1.17%
+     - 1.234 / 1.169%
+   * - power
+     - 192.6 mW
+     - 193.0 mW
+   * - DRC windows located in the sign-off draw
+     - 380
+     - 380, pass
+
+The ECO checks pass on it (flow, pin order, spares, the router's check along
+the notch wall with 0 markers, scan shift through 36 chains, equivalence).
 
 Decap has no Liberty view in the kit, so its leakage and capacitance are
 absent from every power and IR figure above; the capacitance in the tables
 is the specification's estimate from the kit's transistor models.
 
+Release run
+-----------
+
+A clean clone of commit 7f8ea0c with an empty build folder ran ``make
+signoff``. The build stages of every level took 14 minutes. The base's
+chain gave SIGNOFF PASS for the lane, the base and the notch revision, and
+all of their own checks passed. The OOM killer ended the 1.2 GHz top's run
+while a third top sign-off run, of the working checkout, ran beside the two
+of the release run; the grade's sign-off runs and checks were then started
+again in the same checkout with ``make signoff-1200``'s commands, on the
+layouts that run had built (README, Closed and open). The routed DEFs
+are byte for byte those of the working tree of 3ee9747 (sha256 lane
+20b6854c, base 4bc6f086, notch revision c5384861, metal-only revision
+542663da, 1.2 GHz lane 8ba0c662, 1.2 GHz top e73a93a7).
+
 Not run
 -------
 
-The whole sign-off command on the base top, the notch revision and the
-metal-only revision of release 1.2, and with it their IR drop, summed drop,
-power, DRC draws and flat timing. Further DRC seeds on any level.
+Further DRC seeds on any level: each level was drawn once, in its sign-off
+run (``runs/drc_windows.rst``).

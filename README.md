@@ -6,89 +6,73 @@ takes compressed chunks on a 512-bit AXI4-Stream, cuts out each 4x4x4 block's
 bit range and hands the blocks round-robin to eight decoder lanes, which
 return 64 doubles a block onto a 512-bit AXI4-Stream. An APB port on its own
 clock sets the tolerance and reads the counters. Each lane is hardened once
-and placed eight times. The engine ships in two revisions: the base, and an
-ECO revision with the output stream on the notch's west wall and longer
-stream budgets. A speed grade of the base runs the core clock at 1.2 GHz
-(833 ps) with the same RTL, outline, pins and targets, built from
-constraints and layout settings of its own. Release 1.0 is commit 50fd053.
-Release 1.1, which adds the grade, is commit 4831209: a clean checkout of it
-ran `make signoff` once and gave SIGNOFF PASS at all five levels, with every
-own check passing (Closed and open). Release 1.2, in work and not yet
-declared, puts spare cells and decap into every level of both grades and adds
-a third revision of the base top, `zdec_meco`, made in metal alone from those
-spares, which adds `STATUS.STOPPED`.
+and placed eight times. The engine ships in three revisions of the base top:
+the base; an ECO revision with the output stream on the notch's west wall and
+longer stream budgets; and `zdec_meco`, a metal-only revision made from the
+base's spare cells, which adds `STATUS.STOPPED`. A speed grade of the base
+runs the core clock at 1.2 GHz (833 ps) with the same RTL, outline, pins and
+targets, built from constraints and layout settings of its own. Every level
+of both grades carries spare cells and decap.
+
+Releases: 1.0 is commit 50fd053 (lane, base, ECO revision); 1.1 is commit
+4831209 (adds the 1.2 GHz grade); 1.2 is commit 7f8ea0c (adds spare cells
+and decap at every level, and `zdec_meco`). A clean checkout of 7f8ea0c
+signed off all six levels (Targets and results; Closed and open says how
+that run went).
 
 ![routed top](doc/images/zdec_routed_small.png)
 
-The picture shows the routed base with spares and decap (working tree of commit 3ee9747); `doc/images/` holds it at full size
-(`zdec_routed.png`), the routed lane (`zdec_lane_routed.png`) and the routed
-lane of the 1.2 GHz grade (`zdec_lane_1200_routed.png`), whose tile-bank
-channels are wider.
+The picture shows the routed base with spares and decap (working tree of
+commit 3ee9747, whose layout the release run rebuilt); `doc/images/` holds it
+at full size (`zdec_routed.png`), the routed lane (`zdec_lane_routed.png`)
+and the routed lane of the 1.2 GHz grade (`zdec_lane_1200_routed.png`),
+whose tile-bank channels are wider.
 
 The specification is in `doc/` (the specification, the interface, the design
 review and the integration notes), the RTL in `rtl/`, the testbench in `tb/`,
 the reference model in `model/`, the constraints in `constraints/`, the pin
-orders in `pins/`, the layout scripts in `flow/`, the ECO stage in `eco/`, the
-sign-off configuration in `signoff/`, and the run records in `runs/`. The
+orders in `pins/`, the layout scripts in `flow/`, the ECO stages in `eco/`,
+the sign-off configuration in `signoff/`, and the run records in `runs/`. The
 metal-only revision's RTL change and bench runs are patches in `eco/meco/`,
 which `make meco-src` applies to a copy; `rtl/` and `tb/` stay as released.
 
 ## Targets and results
 
-Every column comes from the clean-checkout run of release 1.1 (commit
-4831209, `make signoff`, both grades side by side, 223 minutes, exit 0),
-which recorded its sign-off figures in `runs/signoff.csv`; the file came out
-byte for byte as committed. That run gave the same figures as the
-clean-checkout run of release 1.0 (commit 50fd053) for the lane, the base and
-the ECO revision (`runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst`,
-`runs/eco.rst`), and the same as the clean run of `make signoff-1200` at
-commit f4e96cb for the grade (`runs/grade_1200.rst`, Release 1.1). The RTL is
-unchanged since commit a9e3be1.
+Every column comes from the clean checkout of release 1.2 (commit 7f8ea0c
+with an empty build folder: `make signoff`, and the grade's sign-off runs
+started again in the same checkout after the OOM killer had ended one; Closed
+and open), which recorded its sign-off figures in `runs/signoff.csv`. The records of earlier releases keep
+their own figures (`runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst`,
+`runs/eco.rst`, `runs/grade_1200.rst`); `runs/spares_decap.rst` compares
+release 1.1 with 1.2 at every level, and `runs/meco.rst` gives the metal-only
+revision. The RTL is unchanged since commit a9e3be1.
 
-| target | specification | lane | base | ECO revision | lane, 1.2 GHz | base, 1.2 GHz | run |
-|---|---|---|---|---|---|---|---|
-| setup, functional mode (SS / TT / FF) | 952 ps (1.2 GHz grade: 833 ps) with 5% OCV and 30 ps uncertainty | +37.0 / +222.0 / +264.7 ps | +120.4 / +263.5 / +315.2 ps | +32.8 / +128.7 / +172.0 ps | +33.1 / +168.1 / +211.7 ps | +20.0 / +161.0 / +209.1 ps | sign-off |
-| hold, functional mode (SS / TT / FF) | no violation, 8 ps uncertainty | +25.0 / +14.3 / +4.7 ps | +24.3 / +15.5 / +8.6 ps | +26.2 / +15.8 / +9.6 ps | +20.2 / +13.3 / +4.0 ps | +20.4 / +11.4 / +6.8 ps | sign-off |
-| scan shift, setup at SS / hold at FF | 10 ns | +5,220.1 / +4.7 ps | +339.5 / +8.6 ps | +339.5 / +9.6 ps | +5,219.2 / +4.0 ps | +476.8 / +6.8 ps | sign-off |
-| flat timing, top with every lane | as above | | func setup +29.6 ps at SS and hold +4.8 ps at FF, both inside a lane; links +220.0 / +10.0 ps | func setup +29.4 ps at SS (a path of the top), hold +4.8 ps at FF (inside a lane); links +242.5 / +11.2 ps | | func setup +16.9 ps at SS and hold +7.0 ps at FF, both paths of the top; links +151.1 / +7.6 ps | `make flat-timing`, `make eco-flat-timing` |
-| port budgets | base: input stream 360 ps, output stream 380 ps; ECO: 480 and 520 ps; lane links 55% of the period | 524 ps a link port | met at every corner | 480 and 520 ps met at every corner | 458 ps a link port | 360 and 380 ps met at every corner | sign-off |
-| throughput | at most 160 cycles a block a lane | 115 cycles a block (bench workload), the same on both revisions' netlists | | | 115 cycles a block | | sign-off bench and gatesim |
-| lanes | 5 to 8 | 8 | | | 8 | | `runs/first_synthesis.rst` |
-| placed cells | about 310,000 | 26,224 a lane | 70,003 of the top's own; 279,795 in all | 69,995 | 26,384 a lane | 72,387 of the top's own; 283,459 in all | sign-off `placed_cells` |
-| partition utilization | 60% (cells, taps and macros over the core) | 60.40% routed, 59.25% placed | | | 60.57% routed, 59.32% placed | | lane sign-off, `make floorplan-check` |
-| channels between partitions | at most 12 um | | 11.66 um at most | | | 11.77 um at most | `make floorplan-check` |
-| SLVT share | at most 28% | 6.40% | 2.84%; 5.51% of the whole design | | 12.32% | 5.28%; 10.52% of the whole design | `make vt-share` |
-| static IR drop | 2% a rail over both levels (top 1.5%, lane 0.5%) | 0.30% | 1.23% VDD, 1.17% VSS; summed with the lane at most 1.46% a rail | 1.23% VDD, 1.17% VSS | 0.31% | 1.43% VDD, 1.30% VSS; summed with the lane at most 1.58% VDD and 1.61% VSS | sign-off, `make ir-sum` |
-| clock at the top's registers (SS) | port registers within 30 ps of the mean | 183.1 ps latency, 24.0 ps skew, 9.4 ps port skew | 483.6 ps latency, 20.8 ps skew, 10.2 ps port skew | 491.2 ps latency, 23.5 ps skew, 12.2 ps port skew | 186.8 ps latency, 15.9 ps skew, 4.8 ps port skew | 489.2 ps latency, 17.6 ps skew, 10.1 ps port skew | sign-off, `runs/top_clock.rst` |
-| lane clock lead | each lane pin leads the top's registers by the lane's insertion delay (166.1 ps at SS; 1.2 GHz grade 175.9 ps) | | within -11.9 to +2.4 ps at SS, -11.3 to +9.2 ps at FF | | | within -10.0 to +4.2 ps at SS, -4.3 to +8.8 ps at FF | `make port-clocks` |
-| power on the workload (TT) | none | 19.57 mW | 191.4 mW | 192.6 mW | 22.74 mW | 221.4 mW | sign-off |
-| outline | L in a 2:1 rectangle, NE quarter left out, die area at most 204,800 um2 | 87.696 x 122.85 um | 640 x 320 um less the notch, 153,600 um2 (204,800 um2 bounding) | the same | 88.020 x 122.85 um | the same L | sign-off `goals`, specification (Floorplan, 1.2 GHz grade) |
-| ECO count | at most 8% of the base top's 70,003 cells added or moved (5,600) | | | 699 added and 493 moved, 1,192 (1.70%) | | no ECO on this grade | ECO sign-off `frozen`, `goals` |
-| DRC windows drawn | every window | 99 of 117 in 24 draws | 623 of the 1,600 inside the outline in the three draws whose window lists are kept | 513 of the 1,600 inside the outline in its sign-off draw and seed 1 | 36 of 117 in one draw | 377 of the 1,600 inside the outline in one draw | `runs/drc_windows.rst` |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | `runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst`, `runs/eco.rst`, `runs/grade_1200.rst` |
+| target | specification | lane | base | ECO revision | metal-only revision | lane, 1.2 GHz | base, 1.2 GHz | run |
+|---|---|---|---|---|---|---|---|---|
+| setup, functional mode (SS / TT / FF) | 952 ps (1.2 GHz grade: 833 ps) with 5% OCV and 30 ps uncertainty | +35.7 / +215.0 / +260.6 ps | +69.9 / +225.7 / +300.3 ps | +37.8 / +124.6 / +166.2 ps | +69.7 / +223.3 / +300.3 ps | +35.9 / +170.0 / +214.9 ps | +48.6 / +163.3 / +212.8 ps | sign-off |
+| hold, functional mode (SS / TT / FF) | no violation, 8 ps uncertainty | +23.1 / +13.1 / +6.3 ps | +20.1 / +12.7 / +6.9 ps | +23.1 / +14.9 / +7.9 ps | +20.1 / +12.7 / +6.9 ps | +19.6 / +10.3 / +5.5 ps | +21.8 / +13.5 / +7.1 ps | sign-off |
+| scan shift, setup at SS / hold at FF | 10 ns | +5,207.4 / +6.3 ps | +337.1 / +6.9 ps | +336.9 / +7.9 ps | +325.7 / +6.9 ps | +5,215.6 / +5.5 ps | +356.3 / +7.1 ps | sign-off |
+| flat timing, top with every lane | as above | | func setup +29.0 ps at SS (inside a lane) and hold +5.1 ps at FF (a path of the top); links +206.6 / +14.2 ps | func setup +16.3 ps at SS (a path of the top) and hold +6.4 ps at FF (inside a lane); links +206.7 / +14.1 ps | func setup +29.0 ps at SS (inside a lane) and hold +4.4 ps at FF (`m_axis_tready` into the output slice, +5.1 ps on the base); links +201.7 / +13.6 ps | | func setup +29.9 ps at SS and hold +5.5 ps at FF, both inside a lane; links +109.8 / +9.8 ps | `make flat-timing`, `make eco-flat-timing`, `make meco-flat-timing` |
+| port budgets | base: input stream 360 ps, output stream 380 ps; ECO: 480 and 520 ps; lane links 55% of the period | 524 ps a link port | met at every corner | 480 and 520 ps met at every corner | the base's, met at every corner | 458 ps a link port | 360 and 380 ps met at every corner | sign-off |
+| throughput | at most 160 cycles a block a lane | 115 cycles a block (bench workload), the same on every revision's netlist | | | 115 | 115 cycles a block | | sign-off bench and gatesim |
+| lanes | 5 to 8 | 8 | | | | 8 | | `runs/first_synthesis.rst` |
+| placed cells | about 310,000 | 26,523 a lane | 72,225 of the top's own; 284,409 in all | 71,580 | 72,225 | 26,848 a lane | 71,589 of the top's own; 286,373 in all | sign-off `placed_cells` |
+| spare cells (islands / cells / area) | a derived mix beside every unit and on a grid (specification, Spare cells and decap) | 17 / 238 / 30.2 um2 | 27 / 378 / 48.0 um2 | the base's | the base's, 19 gates and 3 flops used | 15 / 210 / 26.7 um2 | 27 / 378 / 48.0 um2 | `make spare-check` |
+| decap (cells / area / estimated capacitance; no Liberty view, so absent from power and IR) | sized from the switched charge a cycle | 9,431 / 1,526 um2 / 16.96 pF | 38,036 / 7,348 um2 / 84.54 pF | the base's, less the cells beside its stream cones | the base's | 9,482 / 1,589 um2 / 17.79 pF | 38,582 / 7,307 um2 / 83.77 pF | flow reports (`reports/decap.txt`) |
+| partition utilization | 60% (cells, taps and macros over the core) | 60.73% routed, 59.60% placed | 63.01% of the top's core, placed | | the base's | 60.90% routed, 59.48% placed | 63.25% of the top's core, placed | lane sign-off, `make floorplan-check` |
+| channels between partitions | at most 12 um | | 11.66 um at most | | | | 11.77 um at most | `make floorplan-check` |
+| SLVT share | at most 28% | 4.81% | 2.72%; 4.28% of the whole design | | | 14.61% | 4.84%; 12.17% of the whole design | `make vt-share` |
+| static IR drop | 2% a rail over both levels (top 1.5%, lane 0.5%) | 0.298% VDD, 0.296% VSS | 1.234% VDD, 1.169% VSS; summed with the lane at most 1.19% VDD and 1.21% VSS | 1.234% VDD, 1.169% VSS | 1.234% VDD, 1.169% VSS | 0.292% VDD, 0.306% VSS | 1.431% VDD, 1.122% VSS; summed with the lane at most 1.580% VDD and 1.420% VSS | sign-off, `make ir-sum` |
+| clock at the top's registers (SS) | port registers within 30 ps of the mean | 187.3 ps latency, 11.8 ps skew, 7.2 ps port skew | 480.5 ps latency, 18.4 ps skew, 8.1 ps port skew | 484.1 ps latency, 21.2 ps skew, 8.0 ps port skew | 480.5 ps latency, 18.4 ps skew, 8.2 ps port skew | 201.0 ps latency, 20.2 ps skew, 8.2 ps port skew | 512.8 ps latency, 22.3 ps skew, 15.2 ps port skew | sign-off, `runs/top_clock.rst` |
+| lane clock lead | each lane pin leads the top's registers by the lane's insertion delay (166.1 ps at SS; 1.2 GHz grade 175.9 ps) | | within -3.9 to +4.0 ps at SS, +0.4 to +14.1 ps at FF | | within -3.9 to +4.1 ps at SS, +0.4 to +14.1 ps at FF | | within -15.9 to -8.1 ps at SS, -8.3 to +5.0 ps at FF | `make port-clocks` |
+| power on the workload (TT) | none | 19.58 mW | 191.6 mW | 193.0 mW | 191.6 mW | 22.81 mW | 222.6 mW | sign-off |
+| outline | L in a 2:1 rectangle, NE quarter left out, die area at most 204,800 um2 | 87.696 x 122.85 um | 640 x 320 um less the notch, 153,600 um2 (204,800 um2 bounding) | the same | the same | 88.020 x 122.85 um | the same L | sign-off `goals`, specification (Floorplan, 1.2 GHz grade) |
+| ECO count | notch revision: at most 8% of the base top's cells added or moved (5,600); metal-only revision: no cell added, removed, resized or moved | | | 707 added and 833 moved, 1,540 (sign-off `frozen`; it also counts 1,352 removed, 5,454 resized and 8,532 nets rerouted) | 3 added and 3 removed (the three spare flops renamed to their RTL registers), 0 resized, 0 moved; 47 nets rerouted | | no ECO on this grade | sign-off `frozen`, `goals` |
+| DRC windows drawn | every window | 36 of 117 | 378 of the 1,600 inside the outline | 380 of the 1,600 inside the outline | 378 of the 1,600 inside the outline | 36 of 117 | 380 of the 1,600 inside the outline | sign-off draw of the release run, `runs/drc_windows.rst` |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | `runs/spares_decap.rst`, `runs/meco.rst` |
 
 `signoff/pending` is empty: no check is waived, and no limit misstates the
 requirements.
-
-### Release 1.2 in work
-
-The working tree of commit 3ee9747 rebuilt every level with spare cells and
-decap (`runs/spares_decap.rst`) and made the metal-only revision
-(`runs/meco.rst`). Sign-off figures come from the sign-off command's runs on
-that tree; the base top and both revisions have flow figures only and are not
-signed off in it.
-
-| figure | lane | base | ECO revision | metal-only revision | lane, 1.2 GHz | base, 1.2 GHz | run |
-|---|---|---|---|---|---|---|---|
-| spare islands / cells / area | 17 / 238 / 30.2 um2 | 27 / 378 / 48.0 um2 | the base's | the base's, 22 cells used | 15 / 210 / 26.7 um2 | 27 / 378 / 48.0 um2 | `reports/spares.txt`, spare check |
-| decap cells / area (no Liberty view: absent from power and IR) | 9,431 / 1,526 um2 | 38,036 / 7,348 um2 | the base's, less 3,010 cells beside its stream cones | the base's | 9,482 / 1,589 um2 | 38,582 / 7,307 um2 | `reports/decap.txt` |
-| utilization placed / routed | 59.60 / 60.73% | 63.01 / 63.48% of the top's core | | the base's | 59.48 / 60.90% | 63.25 / 63.68% | `make floorplan-check` |
-| setup func SS / TT / FF | +35.7 / +215.0 / +260.6 ps | +66.5 ps at SS (flow) | +34.9 ps at SS (flow) | +66.3 ps at SS (flow) | +35.9 / +170.0 / +214.9 ps | +48.6 / +163.3 / +212.8 ps | lanes and 1.2 GHz top: sign-off |
-| hold func SS / TT / FF | +23.1 / +13.1 / +6.3 ps | +6.9 ps at FF (flow) | +7.6 ps at FF (flow) | +6.9 ps at FF (flow) | +19.6 / +10.3 / +5.5 ps | +21.8 / +13.5 / +7.1 ps | lanes and 1.2 GHz top: sign-off |
-| IR drop / power | 0.298% / 19.58 mW | not run | not run | not run | 0.306% / 22.81 mW | 1.431% VDD, 1.122% VSS, summed with the lane at most 1.580% / 1.420%; 222.6 mW | sign-off, `make ir-sum` |
-| flat timing | | not run | not run | not run | | func setup +29.9 ps at SS, hold +5.5 ps at FF (inside a lane); links +109.8 / +9.8 ps | `make flat-timing` |
-| ECO count | | | 707 added and 833 moved, 1,540 of 5,600 | 0 added, moved or resized (3 renamed), 47 nets wired anew | | | flow reports; meco: sign-off `frozen` |
-| sign-off | SIGNOFF PASS (27) | not run | not run | logic, gatesim and frozen pass; the rest not run | SIGNOFF PASS (27) | SIGNOFF PASS (29) | `runs/spares_decap.rst`, `runs/meco.rst` |
 
 ## Test command
 
@@ -130,12 +114,12 @@ floorplan, scan shift, SLVT share, four-state reset check, flat timing (`make
 flat-timing`), the summed IR drop (`make ir-sum`), and the ECO revision's
 checks and flat timing (`make eco-checks`, `make eco-flat-timing`). The
 metal-only revision's sign-off run and checks (`make meco-checks`, `make
-meco-flat-timing`) follow the grade's, so that no more than two top runs
-share the machine's memory; they wait for a stamp that the base's make
-leaves once the revision's layout, patched sources (`make meco-src`) and
-synthesized netlist (`make meco-synth`) are built and the base lane is signed
-off (`make signoff` clears it first), and fail if any of those failed or the
-stamp has not come within six hours. `make
+meco-flat-timing`) follow the grade's part; they wait for a stamp that the base's part
+leaves once all of it has passed (`make signoff` clears it first), so that
+they run alone, and fail if that part failed or the stamp has not come
+within eight hours. Release 1.2's commit started them once the base lane was
+signed off, and in its release run two top sign-off runs beside the base's
+own checks ran out of memory (Closed and open). `make
 signoff-1200` does the same for the grade's lane and top in
 `build/grade_1200` (`signoff/zdec_lane_1200.toml`, `signoff/zdec_1200.toml`),
 with the grade's hand-off views in `build/grade_1200/handoff`. Any other
@@ -157,7 +141,10 @@ Release 1.0: commit 50fd053, both revisions signed off from a clean
 checkout (Targets and results). Release 1.1: commit 4831209, which adds the
 1.2 GHz grade; a clean checkout of it ran `make signoff` once and gave
 SIGNOFF PASS for `zdec_lane`, `zdec`, `zdec_eco`, `zdec_lane_1200` and
-`zdec_1200`, and every own check of both grades passed. RTL freeze: the RTL is frozen at commit
+`zdec_1200`, and every own check of both grades passed. Release 1.2:
+commit 7f8ea0c, which adds spare cells and decap at every level and the
+metal-only revision `zdec_meco`; its clean checkout gave SIGNOFF PASS at all
+six levels (below). RTL freeze: the RTL is frozen at commit
 a9e3be1, which added the settings handshake's start guard
 after the freeze of commit bd66de5, because the ECO revision's gate-level
 runs found the power-on weakness below. The 1.2 GHz grade needed no RTL
@@ -231,44 +218,75 @@ Closed:
   and the ECO revision's checks and flat timing). Its figures are those of
   Targets and results (`runs/grade_1200.rst`, Release 1.1).
 
-- Release 1.2 so far (working tree of commit 3ee9747,
-  `runs/spares_decap.rst`, `runs/meco.rst`): spare islands and decap at every
-  level of both grades, with a check of every spare after each stage; both
-  lanes SIGNOFF PASS with them (27 checks each) and the 1.2 GHz top too (29),
-  the base lane now routed from
-  M2 up with no M1 wire (its first run with spares failed DRC on one
-  V0.M1.AUX.3 marker of a router M1 wire); the notch revision made again on
-  the new base (flow +34.9 ps at SS, 1,540 cells of 5,600); the metal-only
-  revision `zdec_meco` specified (interface, Stopping the input; integration
-  notes, Stopping and draining; review findings 16 to 25), its RTL patch and
-  bench runs passing bench, coverage and mutants (30 of 30), and its stage
-  building `STATUS.STOPPED` from 19 spare gates and 3 spare flops with only
-  the 47 changed nets wired anew; its netlist is proved equal to the patched
-  RTL by the project's step and by the sign-off command (`equiv`, `rtl`), and
-  its `frozen`, `crossings`, `structure` and `gatesim` checks pass.
+- Spare cells and decap at every level of both grades
+  (`runs/spares_decap.rst`): islands of 14 cells beside every unit of the top
+  and on a grid over every level, placed by query after global placement and
+  fixed after legalization, off the scan chains, each with tie cells of its
+  own; a check of every spare after each stage (`make spare-check`, seen to
+  fail on a damaged copy with `make spare-check-fails`); decap sized from each
+  level's switched charge a cycle. On the way the base lane came to route
+  from M2 up (its first run with spares failed DRC on one V0.M1.AUX.3 marker
+  of a router M1 wire), tie nets were renamed so that the parasitics and
+  netlist readers take them, and the notch revision's repairs were changed to
+  close on the new base.
+- The metal-only revision `zdec_meco` (`runs/meco.rst`): `STATUS.STOPPED`
+  specified first (interface, Stopping the input; integration notes,
+  Stopping and draining; review findings 16 to 25), the RTL change and six
+  new bench sequences as patches that pass bench, coverage and mutants (30 of
+  30), and a stage on the routed base that builds the change from 19 spare
+  gates and 3 spare flops, stitches the new core flop into the nearest `clk`
+  chain (5,410 flops) and wires only the 47 changed nets, holding every other
+  wire. The sign-off command's `frozen` check finds no cell added, removed,
+  resized or moved beyond the three renamed spare flops. Its netlist is
+  proved equal to the patched RTL by the project's step and by the sign-off
+  command.
+- Release 1.2 (commit 7f8ea0c). A clean clone with an empty build folder ran
+  `make signoff`. It built every level and revision (the build stages took
+  14 minutes) and gave SIGNOFF PASS for `zdec_lane` (27 checks), `zdec` (29),
+  `zdec_eco` (30) and `zdec_lane_1200` (27), each with `--record`; the
+  base's own checks and the ECO revision's checks all passed. The OOM killer
+  ended its `zdec_1200` run, because a third top sign-off run, of the
+  working checkout, had been started beside the release run's two, and that
+  make then ended with error 2 after the base's part. In the same checkout,
+  on the layouts that it had built, the grade's part was then run by hand
+  with the commands of `make signoff-1200`: `zdec_lane_1200` again (SIGNOFF
+  PASS, 27, the same figures) and `zdec_1200` (SIGNOFF PASS, 29), with the
+  grade's own checks after it (flow, port clocks, floorplan and pin order,
+  scan shift, SLVT share, spares, four-state reset check, flat timing,
+  summed IR drop: all passed). `zdec_meco`'s sign-off, first started beside
+  `zdec_1200`'s and the base's own checks, was ended by the OOM killer too;
+  run again with only the grade's own checks beside it, it gave
+  SIGNOFF PASS (30 checks). `make meco-checks meco-flat-timing` passed beside the
+  end of that run (early checks, flow, pin order, spares, scan shift through
+  all 36 chains with chain 32 at 5,410 flops, port clocks, equivalence,
+  flat timing). `runs/signoff.csv` holds the figures that these runs
+  recorded. The routed DEFs are byte for byte those of the working tree of
+  commit 3ee9747 (sha256 lane 20b6854c, base 4bc6f086, ECO revision
+  c5384861, metal-only revision 542663da, 1.2 GHz lane 8ba0c662, 1.2 GHz
+  top e73a93a7). The first attempt at this run, on commit f3ddcfa, found
+  that `make signoff` started `zdec_meco`'s sign-off without its patched
+  sources and synthesized netlist; 7f8ea0c builds both first.
 
 Open:
 
-- Release 1.2 is not declared. The base top and both revisions of release
-  1.2 (`zdec`, `zdec_eco`, `zdec_meco`) have not passed a whole sign-off run,
-  so their IR drop, summed drop, power, DRC and flat timing with spares and
-  decap are not measured; one clean-checkout `make signoff` of all six
-  levels is still to run.
 - The grade's top keeps only 0.069 points of its 1.5% IR share (1.4309% on
-  VDD with spares and decap, 1.426% in release 1.1).
+  VDD in release 1.2, 1.426% in release 1.1).
+- `make signoff` of release 1.2's commit starts `zdec_meco`'s sign-off as
+  soon as the base lane is signed off, so that three top sign-off runs, or
+  two beside the base's own checks, can share the machine's 47 GB; in the
+  release run the OOM killer ended such runs, which were then run again by
+  hand (Closed and open). Later commits start it only once the base's whole
+  part has passed; no whole `make signoff` of such a commit has run yet.
 - The top's timing moves with every change of its inputs: the base top's flow
   setup at SS was +81.9 ps with the first lane of this release and +66.5 ps
   with the lane routed from M2, and the notch revision on the second base
   first missed by 12.5 ps before its repairs were changed.
-- DRC is sampled. The lane's 24 draws covered 99 of its 117 windows; the 18
-  never drawn lie at its edges, 12 of them mostly over the SRAMs, which have
-  no layout. On the base of release 1.0 the sign-off draw and seeds 2 and 3
-  (all passed) cover 623 of the 1,600 windows inside the outline (38.9%);
-  the window files of its seed 1 were lost with a replaced machine, and
-  sign-off and seed 1 together had covered 514. The ECO revision was drawn
-  twice, in its sign-off run and with seed 1 (both passed), 513 of the
-  1,600 windows inside the outline together. The grade's
-  lane and top were each drawn once, in their sign-off runs
+- DRC is sampled. Each level of release 1.2 was drawn once, in its sign-off
+  run of the release run (all passed): the lanes 36 of 117 windows, the tops
+  378 to 380 of the 1,600 inside the outline (Targets and results). Spares,
+  decap and the new routes moved every layout, so the draws of releases 1.0
+  and 1.1 (the lane's 24 draws had covered 99 of 117 windows, the base's
+  three 623 of 1,600) no longer cover the released layouts
   (`runs/drc_windows.rst`, window lists in `runs/drc_windows/`).
 - Two mutants of the lane survive (`rtl/lane/zdec_lane_front.sv` lines 90 and
   91, the guard on taking the next block's header during the first readout
@@ -297,12 +315,18 @@ Open:
   written another way would be left out of the list.
 - The SRAM views are abstract and typical-only, so every figure that rests on
   them (macro area, read time, power) is an estimate.
-- The lanes lead the top's registers by their insertion delay only to within -11.9 to +2.4 ps at SS: the farthest lane, g_lane[7], leads by 154.2 ps against 166.1 (`make port-clocks`), since the register root is fed from the tap near the hub (`runs/top_clock.rst`). Timing passes with it, flat too.
-- The design holds 279,795 cells against the planned 310,000 in release 1.1
-  (spares add 238 a lane and 378 at the top), after the repair buffers were
+- The lanes lead the top's registers by their insertion delay only to
+  within -3.9 to +4.0 ps at SS on the base and -15.9 to -8.1 ps on the
+  1.2 GHz top, against the lane insertion that `make port-clocks` measures
+  (174.5 and 189.6 ps), since the register root is fed from the tap near the
+  hub (`runs/top_clock.rst`). Timing passes with it, flat too.
+- The design holds 284,409 cells (286,373 in the 1.2 GHz grade) against the
+  planned 310,000, spares and decap counted, after the repair buffers were
   cut back; the logic is unchanged.
-- Hold at FF stays thin: +6.3 ps in the lane and +5.5 ps in the grade's lane
-  with spares and decap (sign-off), +6.9 ps at the base top (flow).
+- Hold at FF stays thin: +6.3 ps in the lane, +5.5 ps in the grade's lane
+  and +6.9 ps at the base top (sign-off), and in flat timing +5.1 ps on the
+  base and +4.4 ps on the metal-only revision, both on `m_axis_tready` into
+  the output slice, a path that the revision did not change.
 - The metal-only revision's bench runs its six new sequences in two runs and
   leaves out the second seeds of `core_reset` and `both_resets`, because the
   sign-off command allows 12 runs a design; those seeds still run on the
