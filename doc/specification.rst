@@ -289,11 +289,16 @@ also gated by a start guard: two flip-flops clocked by ``pclk`` that
 ``presetn`` clears asynchronously and that release two edges after it rises.
 From the moment ``presetn`` is low, at power-on too, no settings handshake
 can start, so the core never loads a settings word from the APB side's
-power-on state. The guard holds back the whole start (request, word and
-pending flag alike), so a release one edge before or after the synchronized
-reset's only delays the first start. Its asynchronous assertion can meet a
-start in the same edge, which may then carry the previous settings word; the
-APB reset that follows sends the reset values as an ordinary update. Like
+power-on state. The guard holds back the request and the pending flag's
+clear together, so a release one edge before or after the synchronized
+reset's only delays the first start. The settings word does not wait for the
+guard: it loads from the registers at every edge at which a handshake is due
+and none is open, and holds still from a start until that handshake has
+closed. The guard's fall comes without a clock and can meet a start at an
+edge. It reaches only the request, the pending flag and the write state,
+which may each resolve either way, and the synchronized reset sets all three
+two edges later. The core therefore holds the previous settings or the
+written ones whole until the reset values arrive as an ordinary update. Like
 the synchronizers, the guard's flip-flops are outside the scan chains.
 
 The minimum lengths in the interface document follow from this. The core

@@ -68,7 +68,7 @@ reason = "the snapshot and its flag hold still from the acknowledge to the next 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets enter through two-stage synchronizers in their own domains; presetn also clears the two-stage start guard of the settings handshake, which it releases through the guard's two flip-flops"
+reason = "both resets enter through two-stage synchronizers in their own domains; presetn also clears the two-stage start guard of the settings handshake, which it releases through the guard's two flip-flops; the guard's fall reaches only the request, the pending flag and the write state, which the synchronized reset sets two edges later, and never the settings word, so the core takes the previous word or the written one whole"
 
 [[allow]]
 what = "unread_input"

@@ -31,9 +31,15 @@ module zdec_settings_sender (
     .q   (fetch_seen)
   );
 
-  // start only out of reset, so that a reset never reloads the word while the core may sample it, and
-  // only with the start guard high, so that no start comes from the power-on state
-  assign started = reset_n && start_allowed && !settings_req && !ack_seen && (unsent || fetch_seen);
+  // ready only out of reset and with no handshake open, so that the word never changes while the core
+  // may sample it; started also needs the start guard high, so that no start comes from the power-on
+  // state. The guard falls without a clock, so it reaches only the request's set term, the pending
+  // flag's clear term and the write state's step (zdec_apb_regs), which the synchronized reset sets
+  // two edges later whichever way each resolves; the word loads on start_ready alone, whole.
+  logic start_ready;
+
+  assign start_ready = reset_n && !settings_req && !ack_seen && (unsent || fetch_seen);
+  assign started = start_ready && start_allowed;
   assign acknowledged = settings_req && ack_seen;
 
   always_ff @(posedge pclk) begin
@@ -57,9 +63,10 @@ module zdec_settings_sender (
     end
   end
 
-  // no reset: loaded only when a handshake starts
+  // no reset: loaded while a handshake may start, so it holds the registers' values whole when one
+  // starts, and stays put from then until the handshake has closed
   always_ff @(posedge pclk) begin
-    if (started) begin
+    if (start_ready) begin
       settings_word <= {stop, minexp};
     end
   end
