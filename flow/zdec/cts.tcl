@@ -247,51 +247,72 @@ set lead [expr {$insertion - $clock_route_lag}]
 
 puts [format "register root fed from %s at (%.2f, %.2f) um" [lindex $root_tap 3] [lindex $root_tap 0] [lindex $root_tap 1]]
 
-# delay buffers before the root until the registers reach the farthest lane's time
+# the rounds judge the delay buffers where they are inserted, and legalization then moves them; where
+# that leaves a lane off by more than twice the tolerance, the rounds run again with each one legalized
+# before it is judged, since a second buffer stacked on the first is moved by up to 25 ps of delay
 set root_delays 0
-for {set round 0} {$round < 20} {incr round} {
-  set target [expr {[latest_lane] + $lead}]
-  set mean [register_mean]
-  puts [format "root round %d: register mean %.1f ps, target %.1f ps" $round $mean $target]
-  if {$mean >= $target - $lane_arrival_tolerance} {
-    break
-  }
-  unset_dont_touch [get_cells clock_register_root]
-  insert_buffer -buffer_cell $delay_buffer -net [[root_input_net] getName] -load_pins clock_register_root/A \
-    -buffer_name clock_register_delay -net_name clock_register_delay_$round \
-    -location [list $hub_x [expr {$hub_y + $row_height}]]
-  set_dont_touch [get_cells clock_register_root]
-  incr root_delays
-  forecast_parasitics
-}
-
-# lanes are clocked ahead of the top's registers by their own insertion delay, so that their
-# registers and the top's meet; the lanes nearer the pin wait behind delay buffers at their pins
 set lane_delays 0
-for {set round 0} {$round < 40} {incr round} {
-  set goal [expr {[register_mean] - $lead}]
-  set early {}
-  dict for {lane arrival} [lane_arrivals] {
-    if {$arrival < $goal - $lane_arrival_tolerance} {
-      lappend early $lane
+for {set pass 0} {$pass < 3} {incr pass} {
+  # delay buffers before the root until the registers reach the farthest lane's time
+  for {set round 0} {$round < 20} {incr round} {
+    set target [expr {[latest_lane] + $lead}]
+    set mean [register_mean]
+    puts [format "root round %d: register mean %.1f ps, target %.1f ps" $round $mean $target]
+    if {$mean >= $target - $lane_arrival_tolerance} {
+      break
     }
+    unset_dont_touch [get_cells clock_register_root]
+    insert_buffer -buffer_cell $delay_buffer -net [[root_input_net] getName] -load_pins clock_register_root/A \
+      -buffer_name clock_register_delay -net_name clock_register_delay_$root_delays \
+      -location [list $hub_x [expr {$hub_y + $row_height}]]
+    set_dont_touch [get_cells clock_register_root]
+    incr root_delays
+    if {$pass > 0} {
+      detailed_placement
+    }
+    forecast_parasitics
   }
-  puts [format "lane round %d: lane goal %.1f ps, %d early" $round $goal [llength $early]]
-  if {$early eq {}} {
+
+  # lanes are clocked ahead of the top's registers by their own insertion delay, so that their
+  # registers and the top's meet; the lanes nearer the pin wait behind delay buffers at their pins
+  for {set round 0} {$round < 40} {incr round} {
+    set goal [expr {[register_mean] - $lead}]
+    set early {}
+    dict for {lane arrival} [lane_arrivals] {
+      if {$arrival < $goal - $lane_arrival_tolerance} {
+        lappend early $lane
+      }
+    }
+    puts [format "lane round %d: lane goal %.1f ps, %d early" $round $goal [llength $early]]
+    if {$early eq {}} {
+      break
+    }
+    foreach lane $early {
+      lassign [dict get $lane_pins $lane] iterm point net
+      lassign $point lx ly
+      insert_buffer -buffer_cell $delay_buffer -net [$net getName] -buffer_name clock_lane_delay \
+        -net_name [$net getName]_delayed -load_pins [list $lane/clk] -location [list $lx [expr {$ly > $spine_y ? $ly - 2.0 : $ly + 2.0}]]
+      dict set lane_pins $lane [list $iterm $point [$iterm getNet]]
+      incr lane_delays
+    }
+    if {$pass > 0} {
+      detailed_placement
+    }
+    forecast_parasitics
+  }
+  detailed_placement
+  forecast_parasitics
+
+  set mean [register_mean]
+  set worst 0.0
+  dict for {lane arrival} [lane_arrivals] {
+    set worst [expr {max($worst, abs($mean - $arrival - $lead))}]
+  }
+  puts [format "pass %d: register mean %.1f ps, a lane off by up to %.1f ps" $pass $mean $worst]
+  if {$worst <= 2 * $lane_arrival_tolerance} {
     break
   }
-  foreach lane $early {
-    lassign [dict get $lane_pins $lane] iterm point net
-    lassign $point lx ly
-    insert_buffer -buffer_cell $delay_buffer -net [$net getName] -buffer_name clock_lane_delay \
-      -net_name [$net getName]_delayed -load_pins [list $lane/clk] -location [list $lx [expr {$ly > $spine_y ? $ly - 2.0 : $ly + 2.0}]]
-    dict set lane_pins $lane [list $iterm $point [$iterm getNet]]
-    incr lane_delays
-  }
-  forecast_parasitics
 }
-detailed_placement
-forecast_parasitics
 
 set file [open $out/reports/cts.lanes.rpt w]
 set mean [register_mean]

@@ -6,3 +6,7 @@ set lane_m6_strap {0.416 0.096 2.7 2.0}
 
 # decap in fF for the grade's switched charge
 set decap_target 83850
+
+# the input stream's paths, through the hold buffers that the fast corner asks for, read up to 13 ps worse
+# after extraction than at the repaired global route, so repairs keep a wider setup margin here
+set setup_margin 25
