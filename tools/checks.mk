@@ -32,3 +32,26 @@ xcheck:
 	verdict=$$(grep -o -E '^XCHECK (PASS|FAIL).*' $(XCHECK_BUILD)/sim.log | tail -n 1); \
 	echo "xcheck: $${verdict:-no verdict} (exit $$status)"; \
 	if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -q '^XCHECK PASS'; then grep -v -i warning $(XCHECK_BUILD)/sim.log | tail -n 20; exit 1; fi
+
+# gate-level run of the settings start against a fall of presetn on the routed top: bench folder, SDF,
+# plusargs. The kit's models set a precision of 10 ps, so every module is put at 1 fs to keep the
+# sub-picosecond steps and delays. The run passes only with exit 0, the bench's own verdict, and an
+# annotation that reached every cell but the lane stubs, which have no paths.
+start_edge_sim = $(POPPY) sim -f $(1)/start_edge_tb.f --top zdec_start_edge_tb --seed 1 \
+	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(1)/cache --timescale-override 1ns/1fs \
+	+notimingchecks -sdf_port_wires -sdf max:zdec_start_edge_tb.dut=$(2) $(3) > $(1)/sim.log 2>&1; \
+	status=$$?; \
+	annotation=$$(grep -E '^\[sdf\]' $(1)/sim.log | tail -n 1); \
+	echo "$${annotation:-no SDF annotation line}"; \
+	lanes=$$(echo "$$annotation" | sed -n -E 's/.*macro shells: ([0-9]+)\/\1 matched.*/\1/p'); \
+	if [ -z "$$annotation" ] || [ -z "$$lanes" ] || ! echo "$$annotation" | grep -q '(0 not found, 0 CELLTYPE mismatch)' \
+	    || ! echo "$$annotation" | grep -q ' 0 unresolved)' || ! echo "$$annotation" | grep -q 'parse errors 0;' \
+	    || ! echo "$$annotation" | grep -q -E "fully annotated \($$lanes partial, 0 not, 0 path rows at default\)"; then \
+	  echo "$(1): the SDF did not annotate every cell"; status=1; \
+	fi; \
+	grep -E '^(bring-up|start flops|window):' $(1)/sim.log; \
+	verdict=$$(grep -o -E 'START EDGE (PASS|FAIL).*' $(1)/sim.log | tail -n 1); \
+	echo "$(1): $${verdict:-no verdict} (exit $$status)"; \
+	if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -q '^START EDGE PASS'; then \
+	  grep -m 10 'MIXED' $(1)/sim.log; grep -v -i warning $(1)/sim.log | tail -n 5; exit 1; \
+	fi
