@@ -52,7 +52,7 @@ floorplan-check: $(FLOW_BUILD)/zdec_lane/placed.def $(FLOW_BUILD)/zdec/placed.de
 
 # the grades side by side, each in a make of its own, since a level's steps must run in order
 GRADE_1200 := FLOW_BUILD=build/grade_1200 FLOW_GRADE=1200
-LAYOUT_CHECKS := early floorplan-check route flow-check port-clocks scan-sim vt-share spare-check spare-check-fails equiv
+LAYOUT_CHECKS := early floorplan-check route flow-check port-clocks scan-sim vt-share spare-check spare-check-fails equiv start-edge
 
 ci:
 	$(MAKE) -j3 ci-base ci-1200 ci-meco
@@ -70,7 +70,7 @@ ci-1200:
 # every level to GDS, the sign-off command on each, then the project's own checks;
 # the command ends with 0 on an open verdict, so its last line is the result
 SIGNOFF_JOBS ?= 7
-OWN_CHECKS := flow-check port-clocks floorplan-check scan-sim vt-share spare-check xcheck flat-timing ir-sum
+OWN_CHECKS := flow-check port-clocks floorplan-check scan-sim vt-share spare-check xcheck start-edge flat-timing ir-sum
 
 MECO_READY := build/signoff-meco-ready
 MECO_FAILED := build/signoff-meco-failed

@@ -138,4 +138,6 @@ eco-checks: $(ECO_BUILD)/final.def $(FLOW_BUILD)/zdec_lane/final.def $(ECO_CHECK
 	$(MAKE) --no-print-directory eco-wall-check
 	@$(call scan_shift,$(ECO_CHECKS)/scan_sim)
 	@$(call equiv_run,$(ECO_EQUIV))
+	@$(MAKE) --no-print-directory start-edge START_EDGE_NETLIST=$(ECO_BUILD)/final.v START_EDGE_SPEF=$(ECO_BUILD)/final.spef \
+		START_EDGE_SDC=$(ECO_SDC) START_EDGE_BUILD=$(CHECK_BUILD)/start_edge_eco
 	@for report in $(ECO_BUILD)/reports/port_clocks_ss.txt $(ECO_BUILD)/reports/port_clocks_ff.txt; do echo "$$report"; cat "$$report"; done

@@ -104,6 +104,8 @@ meco-checks: $(MECO_LAYOUT)/final.def $(MECO_CHECKS)/scan_sim/scan_tb.f $(MECO_L
 	@cat $(MECO_LAYOUT)/reports/wires.txt | grep -v '^outside'
 	@$(call scan_shift,$(MECO_CHECKS)/scan_sim)
 	@$(MAKE) --no-print-directory meco-equiv
+	@$(MAKE) --no-print-directory start-edge START_EDGE_NETLIST=$(MECO_LAYOUT)/final.v START_EDGE_SPEF=$(MECO_LAYOUT)/final.spef \
+		START_EDGE_BUILD=$(CHECK_BUILD)/start_edge_meco
 	@for report in $(MECO_LAYOUT)/reports/port_clocks_ss.txt $(MECO_LAYOUT)/reports/port_clocks_ff.txt; do echo "$$report"; cat "$$report"; done
 
 # flat timing of the revision: its top with every lane's netlist and parasitics, against the base's

@@ -162,3 +162,42 @@ drc-windows:
 		build/signoff/zdec_lane/drc $(wildcard $(DRC_SEED_BUILD)/lane_s*/drc)
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py --gds $(FLOW_BUILD)/zdec/final.gds --outline $(FLOW_BUILD)/zdec/final.def \
 		build/signoff/zdec/drc $(wildcard $(DRC_SEED_BUILD)/top_s*/drc)
+
+# the settings start against a fall of presetn, on the routed top with its delays at one corner. It
+# reads the layout where it lies and builds none, so that it never starts a layout run. A stamp holds
+# the inputs' hashes, and a missing input fails.
+START_EDGE_NETLIST ?= $(FLOW_BUILD)/zdec/final.v
+START_EDGE_SPEF ?= $(FLOW_BUILD)/zdec/final.spef
+START_EDGE_LANE_VIEWS ?= $(FLOW_LANE_VIEWS)
+START_EDGE_CORNER ?= ss
+START_EDGE_SDC ?= constraints/zdec$(GRADE)_func.sdc
+START_EDGE_BUILD ?= $(CHECK_BUILD)/start_edge
+START_EDGE_ARGS ?=
+STA ?= sta
+START_EDGE_SDF := $(START_EDGE_BUILD)/zdec_$(START_EDGE_CORNER).sdf
+START_EDGE_INPUTS := $(START_EDGE_NETLIST) $(START_EDGE_SPEF) $(START_EDGE_LANE_VIEWS)/zdec_lane_$(START_EDGE_CORNER).lib \
+	$(START_EDGE_SDC) scripts/write_sdf.tcl
+START_EDGE_BENCH := scripts/gen_start_edge_tb.py scripts/gen_scan_tb.py rtl/common/zdec_pkg.sv tb/start_edge/zdec_start_edge_tb.sv \
+	tb/start_edge/zdec_lane_stub.sv
+
+.PHONY: start-edge start-edge-stamp-force
+
+$(START_EDGE_BUILD)/inputs.sha256: start-edge-stamp-force
+	@mkdir -p $(@D)
+	@sha256sum $(START_EDGE_INPUTS) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# a cell arc of zero delay is one that the timer left out of its delay calculation
+$(START_EDGE_SDF): $(START_EDGE_BUILD)/inputs.sha256
+	SDF_NETLIST=$(START_EDGE_NETLIST) SDF_SPEF=$(START_EDGE_SPEF) SDF_LANE_VIEWS=$(START_EDGE_LANE_VIEWS) SDF_SDC=$(START_EDGE_SDC) \
+	  SDF_CORNER=$(START_EDGE_CORNER) SDF_OUT=$@ $(STA) -no_init -no_splash -exit scripts/write_sdf.tcl \
+	  > $(START_EDGE_BUILD)/sdf.log 2>&1 || { tail -n 20 $(START_EDGE_BUILD)/sdf.log; rm -f $@; exit 1; }
+	@grep -E '^Found [0-9]+ (unannotated|partially)' $(START_EDGE_BUILD)/sdf.log
+	@zero=$$(grep -c -E 'IOPATH [^(]*\(0\.0000::0\.0000\)' $@); \
+	if [ "$$zero" -ne 0 ]; then echo "$@: $$zero cell arcs of zero delay"; rm -f $@; exit 1; fi
+
+$(START_EDGE_BUILD)/start_edge_tb.f: $(START_EDGE_BUILD)/inputs.sha256 $(START_EDGE_BENCH)
+	$(PYTHON) scripts/gen_start_edge_tb.py --netlist $(START_EDGE_NETLIST) --out $(@D)
+
+start-edge: $(START_EDGE_SDF) $(START_EDGE_BUILD)/start_edge_tb.f
+	@$(call start_edge_sim,$(START_EDGE_BUILD),$(START_EDGE_SDF),$(START_EDGE_ARGS))
