@@ -120,7 +120,7 @@ Both streams follow AXI4-Stream: a beat is transferred in a cycle where valid
 and ready are both 1, and a source that raises valid holds the beat unchanged
 until it is transferred. ``s_axis_tready`` may depend on nothing but internal
 state. Each output beat of a block is presented in order, but beats of
-different blocks may interleave.
+blocks of different lanes may interleave.
 
 Input chunk format
 ------------------
@@ -227,15 +227,17 @@ End of a chunk
 Every discarded beat is counted in ``BEATS_DISCARDED``. The beats that show
 an error are not: after a header error in the header's own fields the count
 starts with the beat after the header, and after an index error with the beat
-after the last index beat. A chunk counts in ``CHUNKS`` once its whole index
-has passed the checks, so a chunk truncated on its header or index beats
-counts only in ``TRUNCATED``.
+after the last index beat. A chunk whose header, or whose whole index, fails
+the checks counts only in ``HEADER_ERRORS``, however it ends. Any other chunk
+counts in ``CHUNKS`` once its whole index has passed the checks, and in
+``TRUNCATED`` if it ends early, so a chunk that ends before its index is
+complete counts only in ``TRUNCATED``.
 
 Tolerance
 ~~~~~~~~~
 
 The tolerance is the base-two exponent ``minexp`` in register ``MINEXP``. Its
-value is sampled when a chunk's header beat is accepted, and applies to every
+value is sampled when a chunk's header beat is transferred, and applies to every
 block of that chunk, however the register changes later. A completed write to
 ``MINEXP`` (``pready`` seen) applies to every chunk whose header beat is
 transferred after the write completed.
@@ -285,8 +287,9 @@ A block is output with its error flag set when any of these holds:
 
 * the budget ran out while the decoder still needed a bit (before plane
   ``kmin`` was finished, or within the exponent);
-* bits of the budget were left when plane ``kmin`` was finished, or, for a zero
-  block, when its first bit was read;
+* bits of the budget were left when plane ``kmin`` was finished (for p = 0,
+  once the exponent has been read), or, for a zero block, when its first bit
+  was read;
 * its chunk was truncated within the block (see End of a chunk).
 
 Its 64 values are still those that the steps above give. A block whose
@@ -315,9 +318,9 @@ Every block dispatched gives eight beats, in order. Beat ``k`` holds values
    * - ``m_axis_tlast``
      - 1 on beat 7
 
-Blocks decoded by one lane leave in the order that lane received them. Beats
-of different lanes may interleave, and blocks of different lanes may leave in
-any order.
+A lane's blocks leave one after another, all eight beats of a block before
+the first beat of that lane's next block. Beats of different lanes may
+interleave, and blocks of different lanes may leave in any order.
 
 APB registers
 -------------
@@ -353,11 +356,13 @@ are never used.
    * - 0x00C
      - ``STATUS``
      - RO
-     - bit 0 ``CORE_READY``: the core is out of reset and holds the current
-       settings; bit 1 ``SETTINGS_BUSY``: a settings update is on its way to
-       the core (while the core is in reset it also reads 1 at times, as the
-       APB side offers the settings again); bit 2 ``STOPPED``: ``STOP`` is in force and the input side is
-       idle (see Stopping the input, ``zdec_meco`` only). Other bits read 0.
+     - bit 0 ``CORE_READY``: the core is out of reset and has fetched the
+       settings since. An update still on its way shows in ``SETTINGS_BUSY``.
+       Bit 1 ``SETTINGS_BUSY``: a settings update is on its way to the core
+       (while the core is in reset it also reads 1 at times, as the APB side
+       offers the settings again). Bit 2 ``STOPPED``: ``STOP`` is in force and
+       the input side is idle (see Stopping the input, ``zdec_meco`` only).
+       Other bits read 0.
    * - 0x010
      - ``CHUNKS``
      - RO
@@ -385,7 +390,8 @@ are never used.
    * - 0x028
      - ``DECODE_ERRORS``
      - RO
-     - blocks output with the error flag set
+     - blocks with the error flag set whose beat 7 has been transferred on
+       ``m_axis``
    * - 0x02C
      - ``BEATS_DISCARDED``
      - RO
@@ -508,8 +514,9 @@ Where requests meet
    * - requests
      - outcome
    * - ``MINEXP`` write and a chunk header
-     - a header transferred after the write's ``pready`` uses the new value; a
-       header transferred before it may use either the old or the new value
+     - a header transferred after the write's ``pready`` uses the new value,
+       one transferred before the write began uses the old value, and one
+       transferred in between may use either
    * - ``MINEXP`` write during a chunk
      - the chunk keeps the value sampled at its header
    * - ``CONTROL.STOP`` set during a chunk
@@ -547,7 +554,8 @@ Where requests meet
      - completes, and is fetched by the core when it leaves reset
    * - settings write and an APB reset
      - the write is abandoned; the registers take their reset values, which
-       reach the core as an ordinary update
+       reach the core as an ordinary update. Until then the core holds the
+       previous settings or the written ones whole
 
 Resets
 ------
@@ -577,7 +585,9 @@ alike, by two flip-flops.
      - the reset values reach the core as an ordinary settings update:
        ``STOP`` = 0 applies as soon as it arrives, and ``MINEXP`` from the
        next chunk header. No transfer on either stream is added, lost or
-       changed.
+       changed. ``SETTINGS_BUSY`` reads 1 from the release until they have
+       reached the core, or until the core's side has acknowledged them while
+       the core is in reset.
    * - both
      - the two above, in any order and with any overlap
 
@@ -600,6 +610,11 @@ Minimum reset lengths:
 
 A handshake in flight needs no longer reset: each side's handshake state after
 its own reset is consistent with whatever the other side holds.
+
+``pclk`` must run while ``presetn`` is low. It may stop while ``presetn`` is
+high, no APB transfer is in progress and ``SETTINGS_BUSY`` reads 0. The
+streams run without it, but after a core reset ``s_axis_tready`` rises only
+once the settings have been fetched over ``pclk``.
 
 An APB access may start in the first ``pclk`` cycle after ``presetn`` is
 released, and an input beat may be offered in the first ``clk`` cycle after

@@ -487,6 +487,10 @@ Budgets
      - (cells + macros) / lane core
      - 60%
 
+The bound of 160 cycles holds for a lane that has its next block at hand: on
+the workload, such a lane completes a block at least every 160 cycles. A gap
+between two blocks of one lane also holds its wait for the cutter.
+
 Figures that rest on the two-port SRAM views (their area, read time and
 power) are estimates, because the views are abstract and typical-only.
 
