@@ -55,3 +55,16 @@ start_edge_sim = $(POPPY) sim -f $(1)/start_edge_tb.f --top zdec_start_edge_tb -
 	if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -q '^START EDGE PASS'; then \
 	  grep -m 10 'MIXED' $(1)/sim.log; grep -v -i warning $(1)/sim.log | tail -n 5; exit 1; \
 	fi
+
+# the same bench on the RTL, without delays, so that the guard's own behaviour is judged: a start held back
+# whole from the moment presetn falls
+start_edge_rtl_sim = $(POPPY) sim -f $(1)/start_edge_tb.f --top zdec_start_edge_tb --seed 1 \
+	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(1)/cache --timescale-override 1ns/1fs \
+	+notimingchecks $(2) > $(1)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E '^(bring-up|start flops|window):' $(1)/sim.log; \
+	verdict=$$(grep -o -E 'START EDGE (PASS|FAIL).*' $(1)/sim.log | tail -n 1); \
+	echo "$(1): $${verdict:-no verdict} (exit $$status)"; \
+	if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -q '^START EDGE PASS'; then \
+	  grep -v -i warning $(1)/sim.log | tail -n 5; exit 1; \
+	fi
