@@ -58,7 +58,7 @@ ci:
 	$(MAKE) -j3 ci-base ci-1200 ci-meco
 
 ci-base:
-	$(MAKE) -j1 check-cases model-check bench bench-four-state xcheck mutants $(LAYOUT_CHECKS) eco-checks meco-checks
+	$(MAKE) -j1 check-cases model-check bench bench-four-state xcheck start-edge-rtl mutants $(LAYOUT_CHECKS) eco-checks meco-checks
 
 # the metal-only revision's bench, coverage and mutants need no layout, so they run beside the others
 ci-meco:

@@ -201,3 +201,12 @@ $(START_EDGE_BUILD)/start_edge_tb.f: $(START_EDGE_BUILD)/inputs.sha256 $(START_E
 
 start-edge: $(START_EDGE_SDF) $(START_EDGE_BUILD)/start_edge_tb.f
 	@$(call start_edge_sim,$(START_EDGE_BUILD),$(START_EDGE_SDF),$(START_EDGE_ARGS))
+
+# the bench on the RTL; START_EDGE_SWAP puts copies in place of RTL files of the same name
+START_EDGE_RTL_BUILD ?= $(CHECK_BUILD)/start_edge_rtl
+START_EDGE_SWAP ?=
+
+.PHONY: start-edge-rtl
+start-edge-rtl:
+	$(PYTHON) scripts/gen_start_edge_tb.py --rtl tb/zdec_tb.f --out $(START_EDGE_RTL_BUILD) $(if $(START_EDGE_SWAP),--swap $(START_EDGE_SWAP))
+	@$(call start_edge_rtl_sim,$(START_EDGE_RTL_BUILD),$(START_EDGE_ARGS))

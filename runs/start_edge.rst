@@ -207,6 +207,33 @@ The bench drives ``clk`` at 952 ps on the 1.2 GHz top too. Only the pace of
 the core's side changes with it, and the start edge lies in the ``pclk``
 domain.
 
+RTL run
+-------
+
+``make start-edge-rtl`` runs the same bench on the RTL, with the lanes as
+stubs and no delays, so that every flip-flop takes the start at one instant.
+It judges the guard itself: a start must be taken whole with ``presetn``
+falling after the edge and held back whole with it falling before. On the
+mended RTL the window closes to one step (every flip-flop takes the start at
+d = -1.0 ps and none from 0.5 ps) and the run passes in 29 steps. The word
+loads on both sides of the window, so only the request, the pending flag and
+the write state take part.
+
+The sign-off command's mutation check draws, among its 30 mutants, one that
+leaves the guard's second flip-flop without its reset (``rtl/top/zdec_start_guard.sv``
+line 19, survivor 29). The guard then falls one ``pclk`` edge late, and a
+start due at the first edge after ``presetn`` falls still goes out. The
+sign-off bench, which is held as released, does not tell it apart, because
+the interface allows a write met by an APB reset to reach the core whole.
+The RTL run catches it at its second reference step: with ``presetn`` down
+3 ns before the edge, the mutant set the request and the core loaded the
+written word. The mutant's copy was run with ``START_EDGE_SWAP``::
+
+   step   2 late   d  3000.0 ps  request 1  sender word 0x0fe2  sender flops 14fe2  core loaded 0x0fe2 0x0bce  ok
+   START EDGE FAIL: the reference steps did not take the start whole and hold it back whole (at 938.137 ns)
+
+CI runs ``make start-edge-rtl`` with the other RTL checks.
+
 Annotation
 ----------
 

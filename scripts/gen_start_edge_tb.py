@@ -72,11 +72,59 @@ def probe_lines(flops):
     return lines
 
 
+# the same registers in the RTL, whose lanes are stubs too
+def rtl_probe_lines():
+    lines = []
+    for signal, register, bits in PROBES:
+        if bits in (1, 2) and signal != "receiver_word":
+            lines.append(f"assign {signal} = dut.{register};")
+            continue
+        for bit in range(bits):
+            lines.append(f"assign {signal}[{bit}] = dut.{register}[{bit}];")
+    lines.append(f"assign {CLOCK_PROBE[0]} = dut.u_control.u_settings_receiver.clk;")
+    return lines
+
+
+def rtl_sources(file_list, swaps):
+    by_name = {os.path.basename(path): path for path in swaps}
+    sources = []
+    for line in open(file_list).read().split():
+        if not line.startswith("rtl/") or line.startswith("rtl/lane/"):
+            continue
+        name = os.path.basename(line)
+        sources.append(os.path.abspath(by_name.pop(name, os.path.join(ROOT, line))))
+    if by_name:
+        raise ProbeError(f"no source named {', '.join(sorted(by_name))}")
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--netlist")
+    source.add_argument("--rtl", help="file list of the RTL, such as tb/zdec_tb.f")
+    parser.add_argument("--swap", nargs="*", default=[], help="copies of RTL files, each for the file of its name")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+
+    if arguments.rtl:
+        os.makedirs(arguments.out, exist_ok=True)
+        out = os.path.abspath(arguments.out)
+        file_list = os.path.join(out, "start_edge_tb.f")
+        if os.path.exists(file_list):
+            os.remove(file_list)
+        try:
+            design = rtl_sources(arguments.rtl, arguments.swap)
+        except ProbeError as error:
+            print(f"START EDGE FAIL: {error}")
+            return 1
+        lines = rtl_probe_lines()
+        open(os.path.join(out, "start_edge_probes.svh"), "w").write("\n".join(lines) + "\n")
+        sources = [f"+incdir+{out}"] + design
+        sources += [os.path.abspath(os.path.join(ROOT, path)) for path in ("tb/start_edge/zdec_lane_stub.sv", BENCH_TOP)]
+        open(file_list, "w").write("\n".join(sources) + "\n")
+        print(f"{len(lines)} probes on the RTL of {arguments.rtl}")
+        return 0
 
     os.makedirs(arguments.out, exist_ok=True)
     file_list = os.path.join(arguments.out, "start_edge_tb.f")
