@@ -54,9 +54,15 @@ meco_env = FLOW_OUT=$(MECO_LAYOUT) FLOW_NETLIST=$(MECO_BASE)/final.v FLOW_SDC=co
 meco: $(MECO_LAYOUT)/final.def $(MECO_LAYOUT)/final.gds
 meco-route: $(MECO_LAYOUT)/final.def
 
+# the gate of the base that decodes a STATUS read, whose name changes with every synthesis
+$(MECO_LAYOUT)/status_decode.txt: $(MECO_BASE)/final.v eco/status_decode.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/status_decode.py $< > $@.new
+	mv $@.new $@
+
 $(MECO_LAYOUT)/stamps/meco.sha256: $(MECO_BASE)/final.odb $(MECO_BASE)/reports/scan_chains.txt eco/meco.tcl \
 		eco/meco_edit.tcl eco/meco_wires.py eco/streams.tcl flow/common/scan.tcl flow/common/finish.tcl $(FLOW_LAYOUT_COMMON) \
-		flow/zdec/settings.tcl flow-stamp-force
+		flow/zdec/settings.tcl $(MECO_LAYOUT)/status_decode.txt flow-stamp-force
 	$(call flow_stamp,$(meco_env))
 
 $(MECO_LAYOUT)/final.odb $(MECO_LAYOUT)/final.def $(MECO_LAYOUT)/final.v $(MECO_LAYOUT)/final.spef &: \

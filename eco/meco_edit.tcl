@@ -1,8 +1,11 @@
 source flow/common/scan.tcl
 
-# the read decode of STATUS (paddr 0x00C), as synthesis names its gate; the revision's equivalence
-# proof against the patched RTL shows that it is that decode
-set status_decode_cell _067951_
+# the read decode of STATUS (paddr 0x00C): synthesis names its gate anew for every base, so
+# eco/status_decode.py finds it in the base's netlist; the revision's equivalence proof against the
+# patched RTL shows that it is that decode
+set file [open $::env(FLOW_OUT)/status_decode.txt]
+set status_decode_cell [string trim [read $file]]
+close $file
 
 set ::changed_nets {}
 set ::used_spares {}
