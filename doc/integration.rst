@@ -145,14 +145,18 @@ abstract also hold the ends of the M1 and M2 rails and of the M6 straps at the
 west edge, which the specification does not make supply pins (Floorplan) and
 no IR figure uses.
 
-=====  =============  =============================================  ===================
-level  share          static drop                                    run
-=====  =============  =============================================  ===================
-lane   0.5%, from M5  0.30% on ``VDD`` and on ``VSS``                Lane sign-off
-top    1.5%, from M7  1.23% on ``VDD`` and 1.17% on ``VSS``          Top sign-off
-sum    2% a rail      at most 1.46% on each rail, read at the top's  ``make ir-sum``
-                      grid over each lane's M5 pin straps
-=====  =============  =============================================  ===================
+=====  =============  ===============================================  ===================
+level  share          static drop                                      run
+=====  =============  ===============================================  ===================
+lane   0.5%, from M5  0.298% on ``VDD`` and 0.296% on ``VSS``          lane sign-off
+top    1.5%, from M7  1.234% on ``VDD`` and 1.169% on ``VSS``          top sign-off
+sum    2% a rail      at most 1.458% on ``VDD`` and 1.465% on          ``make ir-sum``
+                      ``VSS``, read at the top's grid over each
+                      lane's M5 pin straps
+=====  =============  ===============================================  ===================
+
+The figures come from the sign-off runs of the layouts of commit 41ba2d0
+(run record Mended settings start).
 
 The shares are those of the specification (Budgets). The lanes' M5 pin
 straps are joined by M6 straps of the top at a 2.7 um pitch over each lane
@@ -168,18 +172,18 @@ on M6 at y = 160.400 um, in both revisions. ``clk`` runs at 952 ps in
 functional mode and ``pclk`` at 10 ns, and both at 10 ns in scan shift. The
 two are asynchronous (Kalispell-ZDEC specification, Clocking).
 
-The sign-off figures come from the top's sign-off run in the clean-checkout
-run of release 1.0 (commit 50fd053; run record Top sign-off, check ``clocks``
-of its ``report.json``). The mean arrival is the insertion delay from the
-``clk`` pin to the top's own registers. The run's skew figure
-(``clock_skew_ns``) is 20.8 ps.
+The sign-off figures come from the top's sign-off run of the layouts of
+commit 41ba2d0 (run record Mended settings start, check ``clocks`` of its
+``report.json``). The mean arrival is the insertion delay from the ``clk``
+pin to the top's own registers. The run's skew figure (``clock_skew_ns``)
+is 26.1 ps.
 
 ===============================================================  =====  =====  =====
 figure (ps)                                                      SS     TT     FF
 ===============================================================  =====  =====  =====
-``clk`` mean arrival (``clock_arrival_clk_func_<corner>_ns``)    483.6  382.9  328.6
-``clk`` port register farthest from the mean                     10.2
-``pclk`` mean arrival (``clock_arrival_pclk_func_<corner>_ns``)  88.1   63.6   50.4
+``clk`` mean arrival (``clock_arrival_clk_func_<corner>_ns``)    462.9  367.6  316.5
+``clk`` port register farthest from the mean                     11.7   10.5   10.3
+``pclk`` mean arrival (``clock_arrival_pclk_func_<corner>_ns``)  87.5   63.6   50.8
 ===============================================================  =====  =====  =====
 
 ``scripts/port_clocks.tcl`` reports the late arrival (5% derate) at the
@@ -189,14 +193,14 @@ and ``_ff.txt``) on the same layout:
 ======  ========  =========  ===================
 corner  clock     registers  mean / spread (ps)
 ======  ========  =========  ===================
-SS      ``clk``   1,846      496.3 / 23.6
-SS      ``pclk``  22         92.4 / 0.8
-FF      ``clk``   1,846      335.6 / 11.0
-FF      ``pclk``  22         52.6 / 0.8
+SS      ``clk``   1,846      474.9 / 19.6
+SS      ``pclk``  22         90.7 / 1.2
+FF      ``clk``   1,846      321.9 / 21.2
+FF      ``pclk``  22         52.6 / 1.0
 ======  ========  =========  ===================
 
-The ECO revision keeps the tree. On its own layout and extraction (the same
-run) the same script reads 503.6 / 27.3 ps at SS and 340.7 / 11.7 ps at FF.
+The ECO revision keeps the tree. On its own layout and extraction the same
+script reads 480.3 / 21.9 ps at SS and 325.6 / 22.6 ps at FF for ``clk``.
 
 Resets
 ------
@@ -321,7 +325,8 @@ SDCs.
 The SRAM views are abstract and typical-only, so the SRAMs' area, read time
 and power, and every figure that rests on them, are estimates. Among these are
 the lane's timing through its SRAMs and the power of the lanes and the top
-(19.57 mW a lane and 191.4 mW in all at TT, run record Top sign-off). The GDS
+(19.58 mW a lane and 191.6 mW in all at TT, run record Mended settings
+start). The GDS
 holds no layout of the SRAMs.
 
 The ECO revision's sign-off figures are given in the README (Targets and
@@ -341,19 +346,20 @@ signoff-1200``) writes the grade's views into ``build/grade_1200/handoff/``,
 with ``constraints/zdec_1200_func.sdc`` as its functional SDC. The chip must
 time the grade's ``clk`` at 833 ps against those views.
 
-The figures below come from the grade's clean-checkout run of ``make
-signoff-1200`` at commit f4e96cb (run record 1.2 GHz grade, Sign-off).
+The figures below come from the grade's sign-off runs of the layouts of
+commit 41ba2d0 (run record Mended settings start).
 
 ===============================================================  =====  =====  =====
 figure (ps)                                                      SS     TT     FF
 ===============================================================  =====  =====  =====
-``clk`` mean arrival (``clock_arrival_clk_func_<corner>_ns``)    489.2  387.0  332.1
-``clk`` port register farthest from the mean                     10.1
-``pclk`` mean arrival (``clock_arrival_pclk_func_<corner>_ns``)  87.1   63.0   50.0
+``clk`` mean arrival (``clock_arrival_clk_func_<corner>_ns``)    488.4  384.3  328.2
+``clk`` port register farthest from the mean                     11.3   8.1    6.0
+``pclk`` mean arrival (``clock_arrival_pclk_func_<corner>_ns``)  89.0   64.6   51.4
 ===============================================================  =====  =====  =====
 
-``make port-clocks`` reads 503.0 / 14.7 ps (mean / spread) at the ``clk``
-port registers at SS and 340.4 / 11.2 ps at FF. The static drop is 1.43% on
-``VDD`` and 1.30% on ``VSS`` at the top and 0.31% in the lane, at most 1.61% a
-rail summed, and the power on the workload is 221.4 mW at TT (22.74 mW a
-lane), both estimates that rest on the SRAM views.
+``make port-clocks`` reads 506.6 / 22.8 ps (mean / spread) at the ``clk``
+port registers at SS and 339.4 / 12.9 ps at FF. The static drop is 1.431% on
+``VDD`` and 1.122% on ``VSS`` at the top and 0.292% and 0.306% in the lane,
+at most 1.580% on ``VDD`` and 1.420% on ``VSS`` summed, and the power on the
+workload is 222.4 mW at TT (22.81 mW a lane), both estimates that rest on
+the SRAM views.

@@ -251,8 +251,9 @@ Size
 
 At the first synthesis (slow corner, 952 ps) a lane had 23,123 cells with its
 five SRAMs and 64 clock gates, and the top 55,565 cells of its own. Routed, a
-lane holds 26,224 cells and the top 72,601, without taps and fill, so the
-design holds 282,393 cells against the planned 310,000. ``LANES`` is 8, the
+lane holds 26,523 cells and the top 71,364, without taps, fill and decap, so
+the design holds 283,548 cells against the planned 310,000 (sign-off runs of
+the layouts of commit 41ba2d0). ``LANES`` is 8, the
 largest count allowed and the nearest to the planned size.
 
 Errors and counters
@@ -423,7 +424,7 @@ in the hub and is fed from the same tap.
 
 A lane must see its clock earlier than the mean of the top's registers by its
 own insertion delay, the middle of the minimum and maximum clock-tree paths in
-its timing view (190 ps at SS), so that the link's registers at both ends are
+its timing view (174.5 ps at SS), so that the link's registers at both ends are
 clocked together. Both arrivals are taken at SS midway between early and
 late. The registers are placed at the latest lane's time plus that delay, with
 delay buffers before the root if they would come earlier, and delay buffers at
@@ -560,8 +561,8 @@ which end or start at the lane's link registers.
 
 The lead of each lane's clock pin over the mean of the top's registers is
 derived as in the base (Clocking) from the grade's own lane: its timing view
-at SS gives an insertion delay of 175.9 ps, and the lanes are aimed at
-175.9 - 13 = 162.9 ps.
+at SS gives an insertion delay of 189.6 ps, and the lanes are aimed at
+189.6 - 13 = 176.6 ps.
 
 The lane's synthesized cells take 4,288.5 um2 with scan twins, 19 um2 more
 than the base's, so at the same growth factor and 447 rows its core is
@@ -807,7 +808,10 @@ Decap
 
 The charge that a level switches in a cycle is Q = P / (VDD x f), from its
 dynamic power on the workload at TT (0.7 V), which is the sign-off power less
-its macros (the SRAMs, and at the top the lanes) and leakage.
+its macros (the SRAMs, and at the top the lanes) and leakage. The decap was
+sized from the sign-off power of release 1.1's layouts, which the table
+gives. The layouts handed over draw within 1% of it (README, Targets and
+results).
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ top, into ``build/zdec_meco/``. Its RTL is the base's with
 ``eco/meco/tb.patch``, both applied to a copy in ``build/meco/src/``. The
 figures below come from the working tree of commit 123e791 and the runs named
 with them, and, under Sign-off, from the clean-checkout run of release 1.2
-(commit 7f8ea0c).
+(commit 7f8ea0c). The revision of the mended base is the last section's.
 
 Bench, coverage and mutants
 ---------------------------
@@ -337,3 +337,133 @@ OOM killer; README, Closed and open): SIGNOFF PASS (30 checks).
 
 The earlier runs of this record (``--only``) read the working tree's
 layout, which the release run rebuilt.
+
+On the mended base
+------------------
+
+The base was laid out again with the mended settings start (commit
+8b01ac2; run record Mended settings start), and the stage ran on it at
+commit 9f1ba24. Its first run there took the STATUS read decode by the gate
+name that release 1.2's synthesis had given it, ``_067951_``, which on the
+new base is another gate: the stage joined ``prdata[2]`` to a ``clk``
+register of the output assembler. ``make meco-equiv`` found the revision
+NOT-EQUIVALENT on ``prdata[2]``, and its sign-off run failed equiv, rtl,
+crossings (an unlisted ``clk`` to ``pclk`` path into ``prdata[2]``) and
+gatesim (STATUS read 1 where 5 was due). ``eco/status_decode.py`` now names
+the gate for any base: it evaluates every gate's cone in the base's netlist
+over all 4,096 addresses, with the other inputs drawn at random four times,
+and takes the one gate that is 1 exactly at 0x00C. It names ``_067951_`` on
+release 1.2's base and ``_059333_`` on the mended one, and it fails on a
+netlist without the decode (the lane's: no module ``zdec``).
+
+The stage then used 19 gates and 3 flops from seven islands, wired 48 nets
+(22 added, 26 rerouted) on M1 to M7 and their vias, and changed no other
+net of 72,758. ``make meco-equiv`` proves the revision equal to the patched
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 30
+
+   * - spare
+     - cell
+     - place (um)
+     - net driven
+   * - ``spare_settings_pclk_nand0``
+     - NAND2x1
+     - 66.9, 172.1
+     - ``meco_valid_not_ready``
+   * - ``spare_apb_nand0``
+     - NAND2x1
+     - 25.1, 173.2
+     - ``meco_slice_empty``
+   * - ``spare_snapshot_pclk_nor1``
+     - NOR2x1
+     - 45.1, 173.5
+     - ``meco_slice_idle``
+   * - ``spare_settings_pclk_nand1``
+     - NAND2x1
+     - 67.2, 171.9
+     - ``meco_state_low``
+   * - ``spare_cutter_nand1``
+     - NAND2x1
+     - 78.3, 154.3
+     - ``meco_state_high_idle``
+   * - ``spare_settings_clk_nor0``
+     - NOR2x1
+     - 73.8, 170.8
+     - ``meco_parser_idle``
+   * - ``spare_snapshot_pclk_nand1``
+     - NAND2x1
+     - 48.5, 173.5
+     - ``meco_not_idle``
+   * - ``spare_snapshot_pclk_nor0``
+     - NOR2x1
+     - 49.0, 173.5
+     - ``meco_idle``
+   * - ``spare_settings_pclk_nor1``
+     - NOR2x1
+     - 63.8, 172.1
+     - ``meco_stop_between``
+   * - ``spare_snapshot_pclk_nand0``
+     - NAND2x1
+     - 48.2, 173.5
+     - ``meco_not_condition``
+   * - ``spare_snapshot_pclk_inv1``
+     - INVx1
+     - 45.5, 173.5
+     - ``meco_condition``
+   * - ``spare_snapshot_clk_flop0``, now ``u_control.u_stop_flag.stopped``
+     - SDFHx1
+     - 48.3, 182.7
+     - ``meco_not_stopped``
+   * - ``spare_snapshot_clk_inv1``
+     - INVx1
+     - 47.5, 183.2
+     - ``meco_stopped``
+   * - ``spare_snapshot_pclk_flop1``, now ``u_control.u_apb_regs.u_stopped_sync.stage1``
+     - SDFHx1
+     - 47.3, 173.2
+     - ``meco_not_stopped_stage1``
+   * - ``spare_snapshot_pclk_inv0``
+     - INVx1
+     - 45.2, 173.7
+     - ``meco_stopped_stage1``
+   * - ``spare_snapshot_pclk_flop0``, now ``u_control.u_apb_regs.u_stopped_sync.stage2``
+     - SDFHx1
+     - 46.0, 173.2
+     - ``meco_not_stopped_sync``
+   * - ``spare_apb_inv0``
+     - INVx1
+     - 22.2, 173.7
+     - ``meco_not_status``
+   * - ``spare_apb_nor0``
+     - NOR2x1
+     - 25.6, 173.2
+     - ``meco_status_stopped``
+   * - ``spare_apb_inv1``
+     - INVx1
+     - 22.4, 173.7
+     - ``meco_not_status_stopped``
+   * - ``spare_apb_nor1``
+     - NOR2x1
+     - 21.9, 173.7
+     - ``meco_status_read``
+   * - ``spare_input_nor0``
+     - NOR2x1
+     - 17.9, 142.7
+     - ``meco_not_bit2``
+   * - ``spare_input_inv1``
+     - INVx1
+     - 14.7, 143.2
+     - ``meco_read_data_bit2``
+
+The sign-off command's run on it (``signoff run signoff/zdec_meco.toml -j 7
+--record``) gave SIGNOFF PASS with 30 checks: setup +104.1 / +236.5 /
++296.4 ps and hold +20.1 / +10.9 / +5.8 ps (SS / TT / FF), 191.6 mW at TT,
+the base's IR drop (1.234% on VDD, 1.169% on VSS), ``frozen`` with 3 cells
+added and 3 removed (the renamed flops), none resized or moved and 48 nets
+rerouted, and mutants 30 of 30. ``make meco-checks`` and ``make
+meco-flat-timing`` passed: ``clk`` chain 32 holds 5,410 flops, the settings
+start passes at SS (103 steps), and flat timing reads +29.0 ps at SS and
++5.9 ps of hold at FF.

@@ -16,14 +16,15 @@ of both grades carries spare cells and decap.
 
 Releases: 1.0 is commit 50fd053 (lane, base, ECO revision); 1.1 is commit
 4831209 (adds the 1.2 GHz grade); 1.2 is commit 7f8ea0c (adds spare cells
-and decap at every level, and `zdec_meco`). A clean checkout of 7f8ea0c
-signed off all six levels (Targets and results; Closed and open says how
-that run went).
+and decap at every level, and `zdec_meco`). After release 1.2 the settings
+word's load enable lost the start guard (commit 8b01ac2, Closed and open),
+every top was laid out again, and all six levels were signed off again
+(Targets and results).
 
 ![routed top](doc/images/zdec_routed_small.png)
 
-The picture shows the routed base with spares and decap (working tree of
-commit 3ee9747, whose layout the release run rebuilt); `doc/images/` holds it
+The picture shows the routed base of commit 41ba2d0, drawn by `make
+route-images`; `doc/images/` holds it
 at full size (`zdec_routed.png`), the routed lane (`zdec_lane_routed.png`)
 and the routed lane of the 1.2 GHz grade (`zdec_lane_1200_routed.png`),
 whose tile-bank channels are wider.
@@ -34,42 +35,43 @@ the reference model in `model/`, the constraints in `constraints/`, the pin
 orders in `pins/`, the layout scripts in `flow/`, the ECO stages in `eco/`,
 the sign-off configuration in `signoff/`, and the run records in `runs/`. The
 metal-only revision's RTL change and bench runs are patches in `eco/meco/`,
-which `make meco-src` applies to a copy; `rtl/` and `tb/` stay as released.
+which `make meco-src` applies to a copy of `rtl/` and `tb/`.
 
 ## Targets and results
 
-Every column comes from the clean checkout of release 1.2 (commit 7f8ea0c
-with an empty build folder: `make signoff`, and the grade's sign-off runs
-started again in the same checkout after the OOM killer had ended one; Closed
-and open), which recorded its sign-off figures in `runs/signoff.csv`. The records of earlier releases keep
-their own figures (`runs/signoff_zdec_lane.rst`, `runs/signoff_zdec.rst`,
-`runs/eco.rst`, `runs/grade_1200.rst`); `runs/spares_decap.rst` compares
-release 1.1 with 1.2 at every level, and `runs/meco.rst` gives the metal-only
-revision. The RTL is unchanged since commit a9e3be1.
+Every column comes from the sign-off runs of the layouts of commit 41ba2d0
+(6f39b2b for the notch revision, 9f1ba24 for `zdec_meco`), each with
+`--record` into `runs/signoff.csv`, run by hand in one checkout with the own
+checks after them (`runs/mended_tops.rst`). The lanes' layouts are release
+1.2's, byte for byte, and their figures did not move. The records of earlier
+releases keep their own figures (`runs/signoff_zdec_lane.rst`,
+`runs/signoff_zdec.rst`, `runs/eco.rst`, `runs/grade_1200.rst`,
+`runs/spares_decap.rst`); `runs/meco.rst` gives the metal-only revision. The
+RTL was last changed at commit 8b01ac2.
 
 | target | specification | lane | base | ECO revision | metal-only revision | lane, 1.2 GHz | base, 1.2 GHz | run |
 |---|---|---|---|---|---|---|---|---|
-| setup, functional mode (SS / TT / FF) | 952 ps (1.2 GHz grade: 833 ps) with 5% OCV and 30 ps uncertainty | +35.7 / +215.0 / +260.6 ps | +69.9 / +225.7 / +300.3 ps | +37.8 / +124.6 / +166.2 ps | +69.7 / +223.3 / +300.3 ps | +35.9 / +170.0 / +214.9 ps | +48.6 / +163.3 / +212.8 ps | sign-off |
-| hold, functional mode (SS / TT / FF) | no violation, 8 ps uncertainty | +23.1 / +13.1 / +6.3 ps | +20.1 / +12.7 / +6.9 ps | +23.1 / +14.9 / +7.9 ps | +20.1 / +12.7 / +6.9 ps | +19.6 / +10.3 / +5.5 ps | +21.8 / +13.5 / +7.1 ps | sign-off |
-| scan shift, setup at SS / hold at FF | 10 ns | +5,207.4 / +6.3 ps | +337.1 / +6.9 ps | +336.9 / +7.9 ps | +325.7 / +6.9 ps | +5,215.6 / +5.5 ps | +356.3 / +7.1 ps | sign-off |
-| flat timing, top with every lane | as above | | func setup +29.0 ps at SS (inside a lane) and hold +5.1 ps at FF (a path of the top); links +206.6 / +14.2 ps | func setup +16.3 ps at SS (a path of the top) and hold +6.4 ps at FF (inside a lane); links +206.7 / +14.1 ps | func setup +29.0 ps at SS (inside a lane) and hold +4.4 ps at FF (`m_axis_tready` into the output slice, +5.1 ps on the base); links +201.7 / +13.6 ps | | func setup +29.9 ps at SS and hold +5.5 ps at FF, both inside a lane; links +109.8 / +9.8 ps | `make flat-timing`, `make eco-flat-timing`, `make meco-flat-timing` |
+| setup, functional mode (SS / TT / FF) | 952 ps (1.2 GHz grade: 833 ps) with 5% OCV and 30 ps uncertainty | +35.7 / +215.0 / +260.6 ps | +104.2 / +236.5 / +296.5 ps | +18.4 / +110.8 / +156.7 ps | +104.1 / +236.5 / +296.4 ps | +35.9 / +170.0 / +214.9 ps | +47.9 / +165.8 / +215.3 ps | sign-off |
+| hold, functional mode (SS / TT / FF) | no violation, 8 ps uncertainty | +23.1 / +13.1 / +6.3 ps | +20.1 / +10.9 / +5.8 ps | +28.7 / +19.1 / +10.5 ps | +20.1 / +10.9 / +5.8 ps | +19.6 / +10.3 / +5.5 ps | +22.3 / +13.3 / +7.2 ps | sign-off |
+| scan shift, setup at SS / hold at FF | 10 ns | +5,207.4 / +6.3 ps | +344.9 / +5.8 ps | +344.6 / +10.5 ps | +252.2 / +5.8 ps | +5,215.6 / +5.5 ps | +481.8 / +7.2 ps | sign-off |
+| flat timing, top with every lane | as above | | func setup +29.0 ps at SS (inside a lane) and hold +5.9 ps at FF (a path of the top); links +216.9 / +11.9 ps | func setup +21.6 ps at SS (a path of the top) and hold +6.4 ps at FF (inside a lane); links +187.5 / +12.4 ps | func setup +29.0 ps at SS (inside a lane) and hold +5.9 ps at FF (a path of the top); links +194.2 / +11.9 ps | | func setup +29.9 ps at SS (inside a lane) and hold +4.3 ps at FF (a lane link); links +146.6 / +4.3 ps | `make flat-timing`, `make eco-flat-timing`, `make meco-flat-timing` |
 | port budgets | base: input stream 360 ps, output stream 380 ps; ECO: 480 and 520 ps; lane links 55% of the period | 524 ps a link port | met at every corner | 480 and 520 ps met at every corner | the base's, met at every corner | 458 ps a link port | 360 and 380 ps met at every corner | sign-off |
 | throughput | at most 160 cycles a block a lane | 115 cycles a block (bench workload), the same on every revision's netlist | | | 115 | 115 cycles a block | | sign-off bench and gatesim |
 | lanes | 5 to 8 | 8 | | | | 8 | | `runs/first_synthesis.rst` |
-| placed cells | about 310,000 | 26,523 a lane | 72,225 of the top's own; 284,409 in all | 71,580 | 72,225 | 26,848 a lane | 71,589 of the top's own; 286,373 in all | sign-off `placed_cells` |
+| placed cells | about 310,000 | 26,523 a lane | 71,364 of the top's own; 283,548 in all | 71,825 | 71,364 | 26,848 a lane | 72,240 of the top's own; 287,024 in all | sign-off `placed_cells` |
 | spare cells (islands / cells / area) | a derived mix beside every unit and on a grid (specification, Spare cells and decap) | 17 / 238 / 30.2 um2 | 27 / 378 / 48.0 um2 | the base's | the base's, 19 gates and 3 flops used | 15 / 210 / 26.7 um2 | 27 / 378 / 48.0 um2 | `make spare-check` |
-| decap (cells / area / estimated capacitance; no Liberty view, so absent from power and IR) | sized from the switched charge a cycle | 9,431 / 1,526 um2 / 16.96 pF | 38,036 / 7,348 um2 / 84.54 pF | the base's, less the cells beside its stream cones | the base's | 9,482 / 1,589 um2 / 17.79 pF | 38,582 / 7,307 um2 / 83.77 pF | flow reports (`reports/decap.txt`) |
-| partition utilization | 60% (cells, taps and macros over the core) | 60.73% routed, 59.60% placed | 63.01% of the top's core, placed | | the base's | 60.90% routed, 59.48% placed | 63.25% of the top's core, placed | lane sign-off, `make floorplan-check` |
+| decap (cells / area / estimated capacitance; no Liberty view, so absent from power and IR) | sized from the switched charge a cycle | 9,431 / 1,526 um2 / 16.96 pF | 37,993 / 7,346 um2 / 84.54 pF | the base's, less the cells beside its stream cones | the base's | 9,482 / 1,589 um2 / 17.79 pF | 38,178 / 7,311 um2 / 83.99 pF | flow reports (`reports/decap.txt`) |
+| partition utilization | 60% (cells, taps and macros over the core) | 60.73% routed, 59.60% placed | 62.99% of the top's core, placed | | the base's | 60.90% routed, 59.48% placed | 63.26% of the top's core, placed | lane sign-off, `make floorplan-check` |
 | channels between partitions | at most 12 um | | 11.66 um at most | | | | 11.77 um at most | `make floorplan-check` |
-| SLVT share | at most 28% | 4.81% | 2.72%; 4.28% of the whole design | | | 14.61% | 4.84%; 12.17% of the whole design | `make vt-share` |
-| static IR drop | 2% a rail over both levels (top 1.5%, lane 0.5%) | 0.298% VDD, 0.296% VSS | 1.234% VDD, 1.169% VSS; summed with the lane at most 1.19% VDD and 1.21% VSS | 1.234% VDD, 1.169% VSS | 1.234% VDD, 1.169% VSS | 0.292% VDD, 0.306% VSS | 1.431% VDD, 1.122% VSS; summed with the lane at most 1.580% VDD and 1.420% VSS | sign-off, `make ir-sum` |
-| clock at the top's registers (SS) | port registers within 30 ps of the mean | 187.3 ps latency, 11.8 ps skew, 7.2 ps port skew | 480.5 ps latency, 18.4 ps skew, 8.1 ps port skew | 484.1 ps latency, 21.2 ps skew, 8.0 ps port skew | 480.5 ps latency, 18.4 ps skew, 8.2 ps port skew | 201.0 ps latency, 20.2 ps skew, 8.2 ps port skew | 512.8 ps latency, 22.3 ps skew, 15.2 ps port skew | sign-off, `runs/top_clock.rst` |
-| lane clock lead | each lane pin leads the top's registers by the lane's insertion delay (166.1 ps at SS; 1.2 GHz grade 175.9 ps) | | within -3.9 to +4.0 ps at SS, +0.4 to +14.1 ps at FF | | within -3.9 to +4.1 ps at SS, +0.4 to +14.1 ps at FF | | within -15.9 to -8.1 ps at SS, -8.3 to +5.0 ps at FF | `make port-clocks` |
-| power on the workload (TT) | none | 19.58 mW | 191.6 mW | 193.0 mW | 191.6 mW | 22.81 mW | 222.6 mW | sign-off |
+| SLVT share | at most 28% | 4.81% | 3.35%; 4.45% of the whole design | | | 14.61% | 7.35%; 12.78% of the whole design | `make vt-share` |
+| static IR drop | 2% a rail over both levels (top 1.5%, lane 0.5%) | 0.298% VDD, 0.296% VSS | 1.234% VDD, 1.169% VSS; summed with the lane at most 1.458% VDD and 1.465% VSS | 1.234% VDD, 1.169% VSS | 1.234% VDD, 1.169% VSS | 0.292% VDD, 0.306% VSS | 1.431% VDD, 1.122% VSS; summed with the lane at most 1.580% VDD and 1.420% VSS | sign-off, `make ir-sum` |
+| clock at the top's registers (SS) | port registers within 30 ps of the mean | 187.3 ps latency, 11.8 ps skew, 7.2 ps port skew | 462.9 ps latency, 26.1 ps skew, 11.7 ps port skew | 468.4 ps latency, 26.8 ps skew, 12.3 ps port skew | 462.9 ps latency, 26.1 ps skew, 11.7 ps port skew | 201.0 ps latency, 20.2 ps skew, 8.2 ps port skew | 488.4 ps latency, 24.4 ps skew, 11.3 ps port skew | sign-off, `runs/top_clock.rst` |
+| lane clock lead | each lane pin leads the top's registers by the lane's insertion delay (174.5 ps at SS; 1.2 GHz grade 189.6 ps) | | within -13.6 to +0.6 ps at SS, -11.0 to +9.5 ps at FF | | the base's | | within -10.1 to +2.6 ps at SS, -8.8 to +10.1 ps at FF | `make port-clocks` |
+| power on the workload (TT) | none | 19.58 mW | 191.6 mW | 193.1 mW | 191.6 mW | 22.81 mW | 222.4 mW | sign-off |
 | outline | L in a 2:1 rectangle, NE quarter left out, die area at most 204,800 um2 | 87.696 x 122.85 um | 640 x 320 um less the notch, 153,600 um2 (204,800 um2 bounding) | the same | the same | 88.020 x 122.85 um | the same L | sign-off `goals`, specification (Floorplan, 1.2 GHz grade) |
-| ECO count | notch revision: at most 8% of the base top's cells added or moved (5,600); metal-only revision: no cell added, removed, resized or moved | | | 707 added and 833 moved, 1,540 (sign-off `frozen`; it also counts 1,352 removed, 5,454 resized and 8,532 nets rerouted) | 3 added and 3 removed (the three spare flops renamed to their RTL registers), 0 resized, 0 moved; 47 nets rerouted | | no ECO on this grade | sign-off `frozen`, `goals` |
-| DRC windows drawn | every window | 36 of 117 | 378 of the 1,600 inside the outline | 380 of the 1,600 inside the outline | 378 of the 1,600 inside the outline | 36 of 117 | 380 of the 1,600 inside the outline | sign-off draw of the release run, `runs/drc_windows.rst` |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | `runs/spares_decap.rst`, `runs/meco.rst` |
+| ECO count | notch revision: at most 8% of the base top's cells added or moved (5,600); metal-only revision: no cell added, removed, resized or moved | | | 1,241 added and 851 moved, 2,092 (sign-off `frozen`; it also counts 780 removed, 1,662 resized and 5,934 nets rerouted) | 3 added and 3 removed (the three spare flops renamed to their RTL registers), 0 resized, 0 moved; 48 nets rerouted | | no ECO on this grade | sign-off `frozen`, `goals` |
+| DRC windows drawn | every window | 36 of 117 | 423 of the die's 2,112 | 423 of the die's 2,112 | 423 of the die's 2,112 | 36 of 117 | 423 of the die's 2,112 | sign-off draw |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | `runs/mended_tops.rst`, `runs/meco.rst` |
 
 `signoff/pending` is empty: no check is waived, and no limit misstates the
 requirements.
@@ -89,18 +91,21 @@ command's early checks on each placed level. It then holds the placed and
 routed designs to the floorplan, pin-order and scan targets, fails on any
 fault or negative slack of a routed level that `signoff/pending` does not list
 (`scripts/check_flow.py`), reports the clock at the port registers, shifts
-every scan chain at gate level, counts the SLVT share and proves each routed
-netlist equal to its RTL. Last, it makes the ECO revision on the routed base
-and runs the same checks on it (`make eco-checks`: flow, pin order, notch,
-the router's check along the notch wall, scan shift, port clocks,
-equivalence). The 1.2 GHz grade runs beside it in a make of its own
+every scan chain at gate level, counts the SLVT share, proves each routed
+netlist equal to its RTL, and runs the settings start against a fall of
+`presetn` on the RTL (`make start-edge-rtl`) and on the routed top at gate
+level with its extracted delays (`make start-edge`). Last, it makes the ECO
+revision on the routed base and runs the same checks on it (`make
+eco-checks`: flow, pin order, notch, the router's check along the notch
+wall, scan shift, port clocks, equivalence, settings start). The 1.2 GHz grade runs beside it in a make of its own
 (`make ci-1200`): synthesis, layout to GDS, the early checks, and the same
 floorplan, flow, port-clock, scan, SLVT and equivalence checks on its
 levels. The metal-only revision runs in two places: its bench, coverage,
 mutants and four-state runs on the patched sources beside both (`make
 ci-meco`), and, after the base's layout, its stage and checks (`make
 meco-checks`: the early checks, flow, pin order, spares, scan shift through
-every chain, port clocks and equivalence with the patched RTL). Every level's
+every chain, port clocks, equivalence with the patched RTL and the settings
+start). Every level's
 spares are held to their record after each stage (`make spare-check`), and
 `make spare-check-fails` shows that check failing on a damaged copy. `.ci/run`
 installs the packages it needs and calls `make ci`.
@@ -110,8 +115,8 @@ every level and both revisions to GDS and the hand-off views (`make
 handoff`, `make handoff-eco` and `make handoff-meco`: GDS, LEF, Liberty at SS,
 TT and FF, netlist, SPEF and SDC), runs the sign-off command on the lane, the
 base and the ECO revision, and then the project's own checks: flow check, port clocks,
-floorplan, scan shift, SLVT share, four-state reset check, flat timing (`make
-flat-timing`), the summed IR drop (`make ir-sum`), and the ECO revision's
+floorplan, scan shift, SLVT share, four-state reset check, settings start,
+flat timing (`make flat-timing`), the summed IR drop (`make ir-sum`), and the ECO revision's
 checks and flat timing (`make eco-checks`, `make eco-flat-timing`). The
 metal-only revision's sign-off run and checks (`make meco-checks`, `make
 meco-flat-timing`) follow the grade's part; they wait for a stamp that the base's part
@@ -144,11 +149,12 @@ SIGNOFF PASS for `zdec_lane`, `zdec`, `zdec_eco`, `zdec_lane_1200` and
 `zdec_1200`, and every own check of both grades passed. Release 1.2:
 commit 7f8ea0c, which adds spare cells and decap at every level and the
 metal-only revision `zdec_meco`; its clean checkout gave SIGNOFF PASS at all
-six levels (below). RTL freeze: the RTL is frozen at commit
-a9e3be1, which added the settings handshake's start guard
-after the freeze of commit bd66de5, because the ECO revision's gate-level
-runs found the power-on weakness below. The 1.2 GHz grade needed no RTL
-change. The outline is fixed with it (specification, Floorplan) and is a
+six levels (below). RTL freeze: the RTL was frozen at commit bd66de5 and has
+changed twice since, each time for a fault that only a gate-level view
+shows: commit a9e3be1 added the settings handshake's start guard (the
+power-on weakness below), and commit 8b01ac2 took the guard out of the
+settings word's load enable (the settings start at an APB reset, below). The
+1.2 GHz grade needed no RTL change. The outline is fixed with it (specification, Floorplan) and is a
 goal of the locked limits.
 
 Closed:
@@ -171,6 +177,22 @@ Closed:
   further random starts: 6 of 200 failed on the old revision's netlist, 0 of
   200 on each netlist of release 1.0 (`runs/eco.rst`, Release 1.0). The
   integration notes no longer ask for a reset order at power-on.
+- The settings start at an APB reset (`runs/start_edge.rst`,
+  `runs/mended_tops.rst`). The start guard's output, which `presetn` clears
+  without a clock, was part of the load enable of the 13 settings word
+  flip-flops, so a fall of `presetn` inside the setup and hold window of a
+  start edge could set the request while only some word bits loaded, and the
+  core took a word that nobody wrote until the reset values arrived. The
+  word now loads whenever a handshake is due and none is open, and the guard
+  reaches only the request, the pending flag and the write state, which the
+  synchronized reset sets two edges later (specification, Resets). `make
+  start-edge` steps the fall across the start edge at 0.5 ps on a routed top
+  at gate level with its extracted delays: on release 1.2's top the core
+  loaded words never written in 184 of 235 steps at SS and 96 of 133 at FF;
+  every mended top (base, ECO revision, `zdec_meco`, 1.2 GHz) passes at SS,
+  and the base at FF too. The lanes hold none of this logic and are
+  unchanged (routed DEFs byte for byte those of release 1.2). Every top was
+  laid out again from the RTL, so no ECO stage or patch was made obsolete.
 - The lane: SIGNOFF PASS at 60.40% utilization, recorded
   (`runs/signoff_zdec_lane.rst`).
 - The base top: SIGNOFF PASS, recorded (`runs/signoff_zdec.rst`). Its IR drop
@@ -235,8 +257,10 @@ Closed:
   new bench sequences as patches that pass bench, coverage and mutants (30 of
   30), and a stage on the routed base that builds the change from 19 spare
   gates and 3 spare flops, stitches the new core flop into the nearest `clk`
-  chain (5,410 flops) and wires only the 47 changed nets, holding every other
-  wire. The sign-off command's `frozen` check finds no cell added, removed,
+  chain (5,410 flops) and wires only the changed nets (48 on the mended
+  base), holding every other wire. It finds the base's STATUS read decode by
+  evaluating the base's gates over every address, since synthesis names
+  that gate anew for each base. The sign-off command's `frozen` check finds no cell added, removed,
   resized or moved beyond the three renamed spare flops. Its netlist is
   proved equal to the patched RTL by the project's step and by the sign-off
   command.
@@ -270,24 +294,29 @@ Closed:
 Open:
 
 - The grade's top keeps only 0.069 points of its 1.5% IR share (1.4309% on
-  VDD in release 1.2, 1.426% in release 1.1).
+  VDD on the layouts of commit 41ba2d0, as in release 1.2).
 - `make signoff` of release 1.2's commit starts `zdec_meco`'s sign-off as
   soon as the base lane is signed off, so that three top sign-off runs, or
   two beside the base's own checks, can share the machine's 47 GB; in the
   release run the OOM killer ended such runs, which were then run again by
   hand (Closed and open). Later commits start it only once the base's whole
-  part has passed; no whole `make signoff` of such a commit has run yet.
-- The top's timing moves with every change of its inputs: the base top's flow
-  setup at SS was +81.9 ps with the first lane of this release and +66.5 ps
-  with the lane routed from M2, and the notch revision on the second base
-  first missed by 12.5 ps before its repairs were changed.
-- DRC is sampled. Each level of release 1.2 was drawn once, in its sign-off
-  run of the release run (all passed): the lanes 36 of 117 windows, the tops
-  378 to 380 of the 1,600 inside the outline (Targets and results). Spares,
-  decap and the new routes moved every layout, so the draws of releases 1.0
-  and 1.1 (the lane's 24 draws had covered 99 of 117 windows, the base's
-  three 623 of 1,600) no longer cover the released layouts
-  (`runs/drc_windows.rst`, window lists in `runs/drc_windows/`).
+  part has passed; no whole `make signoff` of such a commit has run yet. The
+  mended layouts of commit 41ba2d0 were signed off by the same sign-off
+  commands and own checks, run by hand in one checkout, two top runs at a
+  time (`runs/mended_tops.rst`).
+- The top's timing moves with every change of its inputs. The mended RTL
+  took the base top's flow setup at SS from +66.5 to +99.1 ps, stopped the
+  1.2 GHz top's clock tree stage on a lane 17.8 ps off its goal, and then
+  left that top 7.6 ps short on the input stream until its repairs kept a
+  wider setup margin (`runs/mended_tops.rst`); in release 1.2 the notch
+  revision on a new base had first missed by 12.5 ps.
+- DRC is sampled. Each level was drawn once, in its sign-off run (all
+  passed): the lanes 36 of 117 windows, each top 423 of the die's 2,112
+  windows (Targets and results). The lanes are release 1.2's, whose draws
+  are listed in `runs/drc_windows/`; the mended tops' windows were not
+  counted against the outline, and no other seed was drawn on them. The
+  draws of releases 1.0 and 1.1 (the lane's 24 draws had covered 99 of 117
+  windows) no longer cover the layouts handed over (`runs/drc_windows.rst`).
 - Two mutants of the lane survive (`rtl/lane/zdec_lane_front.sv` lines 90 and
   91, the guard on taking the next block's header during the first readout
   row). Without the guard the next header is taken in the first readout
@@ -300,10 +329,16 @@ Open:
   the RTL without the guard in the four-state simulator's two-state mode.
   Only gate-level runs from random starts show it, and no directed test puts
   the APB side into the failing power-on state.
-- The start guard's own asynchronous assertion can meet a settings start in
-  the same `pclk` edge, which may then carry the previous settings word until
-  the APB reset that follows sends the reset values (specification, Resets;
-  found by reasoning, not by a run).
+- `make start-edge` runs one corner at a time with the SDF's late delays and
+  timing checks off, so each flip-flop takes its D as it stands at its own
+  clock pin; metastability, TT, the early delays and the SDC's derates are
+  not simulated, and only one pair of `MINEXP` words is written
+  (`runs/start_edge.rst`, Not covered).
+- The sign-off command's mutation check draws a mutant that leaves the start
+  guard's second flip-flop without its reset (survivor 29 of 30 on the base
+  and the 1.2 GHz top; the check passes at 29 of 30). The sign-off bench,
+  held as released, does not tell it apart, since the interface lets a write
+  met by an APB reset reach the core whole; `make start-edge-rtl` catches it.
 - The sign-off bench check builds the bench without the RTL's concurrent
   assertions; they run in `make bench-four-state`. The bench enables them once
   the core reset has acted. No assertion of the design is clocked by `pclk`
@@ -316,17 +351,18 @@ Open:
 - The SRAM views are abstract and typical-only, so every figure that rests on
   them (macro area, read time, power) is an estimate.
 - The lanes lead the top's registers by their insertion delay only to
-  within -3.9 to +4.0 ps at SS on the base and -15.9 to -8.1 ps on the
+  within -13.6 to +0.6 ps at SS on the base and -10.1 to +2.6 ps on the
   1.2 GHz top, against the lane insertion that `make port-clocks` measures
   (174.5 and 189.6 ps), since the register root is fed from the tap near the
   hub (`runs/top_clock.rst`). Timing passes with it, flat too.
-- The design holds 284,409 cells (286,373 in the 1.2 GHz grade) against the
-  planned 310,000, spares and decap counted, after the repair buffers were
-  cut back; the logic is unchanged.
+- The design holds 283,548 cells (287,024 in the 1.2 GHz grade) against the
+  planned 310,000, spares counted, after the repair buffers were cut back.
 - Hold at FF stays thin: +6.3 ps in the lane, +5.5 ps in the grade's lane
-  and +6.9 ps at the base top (sign-off), and in flat timing +5.1 ps on the
-  base and +4.4 ps on the metal-only revision, both on `m_axis_tready` into
-  the output slice, a path that the revision did not change.
+  and +5.8 ps at the base top (sign-off), and in flat timing +5.9 ps on the
+  base and on the metal-only revision (a path of the top) and +4.3 ps on the
+  1.2 GHz top (a lane link). The notch revision's input stream needed four
+  times the base's hold margin to keep flat hold positive
+  (`runs/mended_tops.rst`).
 - The metal-only revision's bench runs its six new sequences in two runs and
   leaves out the second seeds of `core_reset` and `both_resets`, because the
   sign-off command allows 12 runs a design; those seeds still run on the
