@@ -190,6 +190,50 @@ too. ``scripts/drc_windows.py --lists`` over each draw:
      - 380 (43 without a via)
      - 23.8%
 
-The lists are kept as ``runs/drc_windows/*_1_2_signoff.txt``. No further seed
-was drawn on the layouts of release 1.2.
+The lists are kept as ``runs/drc_windows/*_1_2_signoff.txt``. Of release
+1.2's layouts only the lanes are still handed over, and the lane's further
+seeds are under Mended tops.
+
+Mended tops
+-----------
+
+The tops laid out again for the mended settings start (run record Mended
+settings start) were each drawn in their sign-off runs, and the base with
+seeds 2 and 3 as well (``signoff run signoff/zdec.toml --only drc --seed N
+-j 6``, about 48 minutes each, two side by side). The lane, unchanged since
+release 1.2, was drawn with seeds 2 to 5 (``-j 2``, about 16 minutes
+each). Every draw passed with no marker outside the rules that stock blocks
+break too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draws
+     - windows located
+     - covered
+   * - lane
+     - sign-off, seeds 2 to 5
+     - 36 each
+     - 79 of 117 (67.5%)
+   * - base
+     - sign-off, seeds 2 and 3
+     - 380, 372 and 373
+     - 623 of the 1,600 inside the outline (38.9%)
+   * - notch revision
+     - sign-off
+     - 381 (42 without a via)
+     - 23.8%
+   * - metal-only revision
+     - sign-off
+     - 380 (43 without a via)
+     - 23.8%
+   * - 1.2 GHz top
+     - sign-off
+     - 378 (45 without a via)
+     - 23.6%
+
+The 1.2 GHz lane is release 1.2's, and its sign-off draw is the list above.
+The lists are ``runs/drc_windows/lane_1_2_seed2.txt`` to ``seed5.txt`` and
+``runs/drc_windows/*_mended_*.txt``.
 

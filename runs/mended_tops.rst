@@ -136,11 +136,11 @@ Sign-off
      - 462.9, 26.1, 11.7
      - 512.8, 22.3, 15.2
      - 488.4, 24.4, 11.3
-   * - DRC windows drawn
+   * - DRC windows drawn (sign-off draw)
      - 378 of 1,600 inside the outline
-     - 423 of the die's 2,112
      - 380 of 1,600 inside the outline
-     - 423 of the die's 2,112
+     - 380 of 1,600 inside the outline
+     - 378 of 1,600 inside the outline
 
 Both runs' mutation checks pass at 29 of 30 with one survivor, a start guard
 whose second flip-flop has no reset (run record Settings start against a
@@ -184,13 +184,16 @@ fall of presetn, RTL run).
      - 1,241 / 851 / 780 / 1,662, 5,934
      - 3 / 0 / 3 / 0, 47
      - 3 / 0 / 3 / 0, 48
-   * - DRC windows drawn
+   * - DRC windows drawn (sign-off draw)
      - 380 of 1,600 inside the outline
-     - 423 of the die's 2,112
+     - 381 of 1,600 inside the outline
      - 378 of 1,600 inside the outline
-     - 423 of the die's 2,112
+     - 380 of 1,600 inside the outline
 
-The notch revision's count, 2,092, is within its 5,600. ``zdec_meco``'s
+The base was also drawn with DRC seeds 2 and 3, which with its sign-off
+draw cover 623 of the 1,600 windows inside the outline; the lane's seeds 2 to
+5 with its sign-off draw cover 79 of 117 (run record DRC windows, Mended
+tops). The notch revision's count, 2,092, is within its 5,600. ``zdec_meco``'s
 mutation check passes at 30 of 30, since its draw differs.
 
 The lanes' runs gave SIGNOFF PASS with 27 checks each and the figures of

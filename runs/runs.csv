@@ -54,13 +54,13 @@ release_1_2,flat_meco,final,29.0 (flat),0,4.4 (FF flat),0,not drawn,not reported
 mended_tops,zdec_1200,final,-7.6 (flow),not reported,2.6 (FF flow),0,0 router,not reported,8b01ac2 (working tree)
 mended_tops,zdec_eco,final,19.8 (flow),0,0.6 (FF flow),not reported (incremental),0 router,not reported,41ba2d0
 mended_tops,flat_eco,final,21.3 (flat),0,-3.7 (FF flat),0,not drawn,not reported,41ba2d0
-mended_tops,zdec_lane,final,35.7 (sign-off),0,6.3 (FF sign-off),0,0 sign-off (36 windows),4583.8,41ba2d0
+mended_tops,zdec_lane,final,35.7 (sign-off),0,6.3 (FF sign-off),0,0 sign-off (79 windows over 5 draws),4583.8,41ba2d0
 mended_tops,zdec_lane_1200,final,35.9 (sign-off),0,5.5 (FF sign-off),0,0 sign-off (36 windows),4625.2,41ba2d0
-mended_tops,zdec,final,104.2 (sign-off),0,5.8 (FF sign-off),0,0 sign-off (423 windows),11152.4,41ba2d0
+mended_tops,zdec,final,104.2 (sign-off),0,5.8 (FF sign-off),0,0 sign-off (623 windows over 3 draws),11152.4,41ba2d0
 mended_tops,flat,final,29.0 (flat),0,5.9 (FF flat),0,not drawn,not reported,41ba2d0
-mended_tops,zdec_1200,final,47.9 (sign-off),0,7.2 (FF sign-off),0,0 sign-off (423 windows),11180.9,41ba2d0
+mended_tops,zdec_1200,final,47.9 (sign-off),0,7.2 (FF sign-off),0,0 sign-off (378 windows),11180.9,41ba2d0
 mended_tops,flat_1200,final,29.9 (flat),0,4.3 (FF flat),0,not drawn,not reported,41ba2d0
-mended_tops,zdec_eco,final,18.4 (sign-off),0,10.5 (FF sign-off),not reported (incremental),0 sign-off (423 windows),11247.2,6f39b2b
+mended_tops,zdec_eco,final,18.4 (sign-off),0,10.5 (FF sign-off),not reported (incremental),0 sign-off (381 windows),11247.2,6f39b2b
 mended_tops,flat_eco,final,21.6 (flat),0,6.4 (FF flat),0,not drawn,not reported,6f39b2b
-mended_tops,zdec_meco,final,104.1 (sign-off),0,5.8 (FF sign-off),not reported (incremental),0 sign-off (423 windows),11152.4,9f1ba24
+mended_tops,zdec_meco,final,104.1 (sign-off),0,5.8 (FF sign-off),not reported (incremental),0 sign-off (380 windows),11152.4,9f1ba24
 mended_tops,flat_meco,final,29.0 (flat),0,5.9 (FF flat),0,not drawn,not reported,9f1ba24

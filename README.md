@@ -70,7 +70,7 @@ RTL was last changed at commit 8b01ac2.
 | power on the workload (TT) | none | 19.58 mW | 191.6 mW | 193.1 mW | 191.6 mW | 22.81 mW | 222.4 mW | sign-off |
 | outline | L in a 2:1 rectangle, NE quarter left out, die area at most 204,800 um2 | 87.696 x 122.85 um | 640 x 320 um less the notch, 153,600 um2 (204,800 um2 bounding) | the same | the same | 88.020 x 122.85 um | the same L | sign-off `goals`, specification (Floorplan, 1.2 GHz grade) |
 | ECO count | notch revision: at most 8% of the base top's cells added or moved (5,600); metal-only revision: no cell added, removed, resized or moved | | | 1,241 added and 851 moved, 2,092 (sign-off `frozen`; it also counts 780 removed, 1,662 resized and 5,934 nets rerouted) | 3 added and 3 removed (the three spare flops renamed to their RTL registers), 0 resized, 0 moved; 48 nets rerouted | | no ECO on this grade | sign-off `frozen`, `goals` |
-| DRC windows drawn | every window | 36 of 117 | 423 of the die's 2,112 | 423 of the die's 2,112 | 423 of the die's 2,112 | 36 of 117 | 423 of the die's 2,112 | sign-off draw |
+| DRC windows drawn | every window | 79 of 117 (sign-off draw and seeds 2 to 5) | 623 of the 1,600 inside the outline (sign-off draw and seeds 2 and 3) | 381 of the 1,600 inside the outline | 380 of the 1,600 inside the outline | 36 of 117 | 378 of the 1,600 inside the outline | sign-off draws and seeds, `runs/drc_windows.rst` |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) | `runs/mended_tops.rst`, `runs/meco.rst` |
 
 `signoff/pending` is empty: no check is waived, and no limit misstates the
@@ -310,13 +310,13 @@ Open:
   left that top 7.6 ps short on the input stream until its repairs kept a
   wider setup margin (`runs/mended_tops.rst`); in release 1.2 the notch
   revision on a new base had first missed by 12.5 ps.
-- DRC is sampled. Each level was drawn once, in its sign-off run (all
-  passed): the lanes 36 of 117 windows, each top 423 of the die's 2,112
-  windows (Targets and results). The lanes are release 1.2's, whose draws
-  are listed in `runs/drc_windows/`; the mended tops' windows were not
-  counted against the outline, and no other seed was drawn on them. The
-  draws of releases 1.0 and 1.1 (the lane's 24 draws had covered 99 of 117
-  windows) no longer cover the layouts handed over (`runs/drc_windows.rst`).
+- DRC is sampled (all draws passed): the lane 79 of 117 windows over its
+  sign-off draw and seeds 2 to 5, the base 623 of the 1,600 windows inside
+  the outline over its sign-off draw and seeds 2 and 3, and the notch
+  revision, `zdec_meco`, the 1.2 GHz lane and the 1.2 GHz top only their
+  sign-off draws (381, 380, 36 of 117 and 378). The draws of releases 1.0
+  and 1.1 no longer cover the layouts handed over (`runs/drc_windows.rst`,
+  window lists in `runs/drc_windows/`).
 - Two mutants of the lane survive (`rtl/lane/zdec_lane_front.sv` lines 90 and
   91, the guard on taking the next block's header during the first readout
   row). Without the guard the next header is taken in the first readout
